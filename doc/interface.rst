@@ -212,7 +212,7 @@ READ
   Reads the named row of the context and offers it on the write-back port. Rows are offered in the order of their READs. A READ waits while the write-back register holds a row that has not been taken, so at most one row is in flight.
 
 MUL
-  Runs one pass of a Montgomery multiplication T = (A B + Q M) / 2^(52k) in the named context, at most eight windows. A pass with first = 1 clears the accumulators, the lane chain and the row buffers, and starts at the first window. A pass with first = 0 continues the multiplication held in the lanes and the sequencer. A 2048-bit multiplication with k = 41 takes ceil(2k/8) = 11 passes, and a 4096-bit one with k = 80 takes 20. A pass after the last one does nothing. The last pass writes the result into R, rows 0 to (k-1) div 8. The specification (Arithmetic) states the operands' conditions, under which T < 2M and T is congruent to A B 2^(-52k) mod N. Every pass of one multiplication must name the same context and k.
+  Runs one pass of a Montgomery multiplication T = (A B + Q M) / 2^(52k) in the named context, at most eight windows. A pass with first = 1 clears the accumulators, the lane chain and the row buffers, and starts at the first window. A pass with first = 0 continues the multiplication held in the lanes and the sequencer. A 2048-bit multiplication with k = 41 takes ceil(2k/8) = 11 passes, and a 4096-bit one with k = 80 takes 20. A pass after the last one does nothing. The last pass writes the result into R, rows 0 to (k-1) div 8. Limbs k and above of the last row are not defined. The specification (Arithmetic) states the operands' conditions, under which T < 2M and T is congruent to A B 2^(-52k) mod N. Every pass of one multiplication must name the same context and k.
 
 SAVE
   Waits until the last pass has left the lane pipeline, then writes the lanes' accumulators and chain registers, the quotient and result row buffers and the window counter into the SAVE area of the context.
@@ -294,7 +294,7 @@ Resets
 
 Each reset is synchronized in its own clock domain by two flip-flops and then acts synchronously.
 
-rst_n resets the clk side: the sequencer, the lanes, the operand register, the write-back register, the row buffers and the clk side of the configuration, which returns to its reset values. The memories keep their contents. The ring is not disturbed.
+rst_n resets the clk side: the sequencer, the lanes, the operand register, the write-back register, the row buffers and the clk side of the configuration, which returns to its reset values. The accumulators and chain registers are cleared and the window counter is set to the first window, as by a first pass. The memories keep their contents. The ring is not disturbed.
 
 - rst_n must stay low for at least 4 clk cycles.
 - issue_ready, opnd_ready and wb_valid are driven by flip-flops. They are 0 from the third clk edge after rst_n falls, and stay 0 until rst_n has risen.

@@ -44,12 +44,12 @@ Slot order of window W
   The last slot of window W is the copy slot if there is one, else the last MAC slot of A and B, else a null slot placed after D. It comes at least 2 slots after the last slot of window W-1. Where a rule above is not met, idle slots are inserted before the slot in question.
 
 Passes
-  A pass runs windows W0 to min(W0+7, 2k+6), where W0 is the window counter (7 at the first pass). A pass begins with the row reads of its first window unless it directly follows the pass before it in the same multiplication, whose slots D have fetched them. After window 2k+6 the last pass writes the result rows not yet written, in order, each at least 5 slots after the last slot of the window that made its last digit. The pass ends with its last slot, and the next op is taken at the edge that ends that slot.
+  A pass runs windows W0 to min(W0+7, 2k+6), where W0 is the window counter (7 at the first pass). A pass begins with the row reads of its first window unless it directly follows the pass before it in the same multiplication (same context and k, and the next window), whose slots D have fetched them. A NOP or an illegal op between two passes takes one cycle and does not break the run. Any other op does, and all rules above then count from the first slot after it. The clear of a first pass rides on its first slot. After window 2k+6 the last pass writes the result rows not yet written, in order, each at least 5 slots after the last slot of the window that made its last digit. The pass ends with its last slot, and the next op is taken at the edge that ends that slot.
 
 The quotient row r holds q_(8r) to q_(8r+7), each in SRAM (5i + 2r + 1) mod 8 for q_(8r+i). The result row t holds r_(8t) to r_(8t+7), each in the SRAM of lane 7 - (i mod 8) for r_i. The top keeps two row buffers of each kind and fills them in turn, so that a row can still serve the newest quotient after the next row has started.
 
 Throughput
-  Counted by the reference model, a 2048-bit multiplication (k = 41) takes 648 slots in 11 passes and a 4096-bit one (k = 80) 1947 slots in 20 passes. The array makes 8 limb products in every MAC slot. Of the 648 slots at k = 41, 492 are MAC slots, 97 are row reads, 12 are row writes and 41 are idle or null slots, most of them waiting for the quotient in the short early windows. The figure mm2048_cycles is measured by the testbench from the edge that takes the first pass to the edge that takes the op after the last pass, and its limit is 660 cycles at a digit width of 52 bits.
+  Counted by the reference model, a 2048-bit multiplication (k = 41) takes 647 slots in 11 passes and a 4096-bit one (k = 80) 1945 slots in 20 passes. The array makes 8 limb products in every MAC slot. Of the 647 slots at k = 41, 492 are MAC slots, 98 are row reads, 12 are row writes and 45 are idle or null slots, most of them waiting for the quotient in the short early windows. The figure mm2048_cycles is measured by the testbench from the edge that takes the first pass to the edge that takes the op after the last pass, and its limit is 660 cycles at a digit width of 52 bits.
 
 Lane
 ----
@@ -172,7 +172,7 @@ Top
    * - sequencer
      - op decode, window and class counters, the slot program, SRAM address generation with skewed rows, LOAD, READ, SAVE, RESTORE and NORM sequences
    * - limb buffer and broadcast
-     - eight-entry limb buffer refilled by row reads, and the broadcast register, fed from the buffer, the quotient row buffer or lane 7's chain register
+     - limb buffer of three rows (24 limbs), refilled by row reads, and the broadcast register, fed from the buffer, the quotient row buffer or lane 7's chain register
    * - wrap
      - the register after lane 7's chain output, and lane 0's chain input (zero, or the wrap during NORM)
    * - row buffers
