@@ -259,7 +259,7 @@ Where requests meet
 Configuration ring
 ------------------
 
-The ring carries bytes from block to block on ring_clk. A byte with bit 7 = 0 is a data byte. It shifts its seven low bits into the block's configuration register, and the seven bits that fall out leave on ring_out as a data byte in the next cycle. A byte with bit 7 = 1 is a command. It leaves on ring_out unchanged in the next cycle and does not move the configuration register. Command 0x80 is idle, and command 0x81 is update. Other commands are passed on and ignored. After a ring reset ring_out carries idle.
+The ring carries bytes from block to block on ring_clk. A byte with bit 7 = 0 is a data byte. It shifts its seven low bits into the block's configuration register, and the seven bits that fall out leave on ring_out as a data byte in the next cycle. A byte with bit 7 = 1 is a command. It leaves on ring_out unchanged in the next cycle and does not move the configuration register. Command 0x80 is idle, and command 0x81 is update. Other commands are passed on and ignored. After a ring reset ring_out carries idle, and the configuration register holds the clk side's reset values (0x2F). An update that has to wait copies the configuration register as it stands when the update is carried out.
 
 A chain of blocks is therefore one long shift register for data bytes, and every block sees each command. To configure n blocks, the host sends n data bytes, the one for the last block first, and then one update command.
 
