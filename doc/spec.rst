@@ -67,16 +67,19 @@ Each lane is a hardened tile with the pipeline below. Edges are counted from the
      - local limb (SRAM read data, zero unless bcast_mac), broadcast limb, slot controls
    * - n+1
      - tree register
-     - two rows from Booth recoding, 27 partial products and the feedback rows
+     - two rows from Booth recoding, 27 partial products and the rest row, reduced by seven levels of full adders
    * - n+2
      - accumulator
      - carry-save pair, sum and carry, 116 bits each, updated by a 4:2 level from the tree register
    * - n+2
      - chain register and rest register
      - when the slot ends a window: the resolved value of the accumulator's next state plus the chain input
+   * - n+2
+     - accumulator restart
+     - for lane 7 when folding: the low digit, loaded into the sum as the accumulator restarts
    * - n+3
      - tree register
-     - the rest, and for lane 7 when folding the low digit, as feedback rows
+     - the rest, as a feedback row
    * - n+4
      - accumulator
      - the rest included
