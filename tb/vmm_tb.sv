@@ -117,6 +117,8 @@ module vmm_tb;
   row_t captured[$];
   logic [31:0] taken_ops[$];
   int taken_cycles[$];
+  bit taken_waited[$];
+  bit issue_waiting;
   bit capture_mode;
   int cycle;
   int takes;
@@ -271,9 +273,11 @@ module vmm_tb;
       if (issue_take) begin
         taken_ops.push_back(op_queue.pop_front());
         taken_cycles.push_back(cycle);
+        taken_waited.push_back(issue_waiting);
         takes++;
         last_take = cycle;
       end
+      issue_waiting = issue_valid && !issue_take && !seen_issue_ready ? 1'b1 : issue_take ? 1'b0 : issue_waiting;
       if (opnd_take) begin
         void'(row_queue.pop_front());
         rows_taken++;
@@ -721,15 +725,14 @@ module vmm_tb;
       end
     endfunction
 
-    // slots in each pass of a multiplication whose passes run back to back from idle lanes
-    function void pass_lengths(int k, output int length[20]);
+    // slots of each pass of a run of passes that starts at window w with nothing pending in the lanes
+    function void pass_lengths(int k, int w, output int length[20]);
       int slot = 0;
       int window_end[0:167];
       int last_end = 0;
       bit have_last = 1'b0;
       int read_first = 0;
       int read_slot[0:15];
-      int w = 7;
       int position[20];
       int count;
       bit newest;
@@ -815,23 +818,73 @@ module vmm_tb;
       end
     endfunction
 
-    // every multiplication in the take log that started from idle lanes, while its passes ran back to back
+    function void clear_take_log();
+      taken_ops.delete();
+      taken_cycles.delete();
+      taken_waited.delete();
+    endfunction
+
+    // only passes whose length the log shows: the op after waited for issue_ready, and the pass ran back to back
+    // with the one before or began a run at least five cycles after the last pass, so no rule reaches across the gap
     function void check_pass_timing(string what);
-      for (int i = 0; i + 1 < taken_ops.size(); i++) begin
+      int window = -1;
+      int lanes_k = -1;
+      bit complete = 1'b1;
+      int saved_window[4] = '{-1, -1, -1, -1};
+      int saved_k[4] = '{-1, -1, -1, -1};
+      int run_start = -1;
+      int run_index = 0;
+      int length[20];
+      int last_pass = -1;
+      bit ended = 1'b1;
+
+      for (int i = 0; i < taken_ops.size(); i++) begin
         logic [31:0] op = taken_ops[i];
-        if (op[31:28] == OP_MUL && op[25] && legal(op, cfg)) begin
-          int k = int'(op[22:16]);
-          int ctx = int'(op[27:26]);
-          int length[20];
-          pass_lengths(k, length);
-          for (int p = 0; p < passes(k) && i + p + 1 < taken_ops.size(); p++) begin
-            int got = taken_cycles[i + p + 1] - taken_cycles[i + p];
-            if (taken_ops[i + p] != op_mul(ctx, p == 0, k)) break;
-            if (got != length[p])
-              error($sformatf("%s: pass %0d of a multiplication with k = %0d ran %0d cycles, the schedule has %0d slots",
-                              what, p, k, got, length[p]));
+        int ctx = int'(op[27:26]);
+        if (!legal(op, cfg)) continue;
+        case (op[31:28])
+          OP_MUL: begin
+            int k = int'(op[22:16]);
+            bit first = op[25];
+            int start = first ? 7 : lanes_k == k ? window : -1;
+            bit quiet = last_pass < 0 || taken_cycles[i] - taken_cycles[last_pass + 1] >= 5;
+            if (start < 0 || start > 2 * k + 6) begin
+              run_start = -1;
+            end else if (!first && last_pass == i - 1 && run_start >= 0) begin
+              run_index++;
+            end else if (first ? complete || quiet : ended && quiet) begin
+              run_start = start;
+              run_index = 0;
+              pass_lengths(k, start, length);
+            end else begin
+              run_start = -1;
+            end
+            if (run_start >= 0 && i + 1 < taken_ops.size() && taken_waited[i + 1] &&
+                taken_cycles[i + 1] - taken_cycles[i] != length[run_index])
+              error($sformatf("%s: the pass from window %0d with k = %0d ran %0d cycles, the schedule has %0d slots",
+                              what, start, k, taken_cycles[i + 1] - taken_cycles[i], length[run_index]));
+            if (start >= 0 && start <= 2 * k + 6) begin
+              window = (start + 7 < 2 * k + 6 ? start + 7 : 2 * k + 6) + 1;
+              lanes_k = k;
+              complete = window > 2 * k + 6;
+            end
+            last_pass = i;
+            ended = 1'b0;
           end
-        end
+          OP_SAVE: begin
+            saved_window[ctx] = window;
+            saved_k[ctx] = lanes_k;
+            ended = 1'b1;
+          end
+          OP_RESTORE: begin
+            window = saved_window[ctx];
+            lanes_k = saved_k[ctx];
+            complete = 1'b0;
+            ended = 1'b1;
+          end
+          OP_NOP: ;
+          default: ended = 1'b1;
+        endcase
       end
     endfunction
 
@@ -1143,8 +1196,7 @@ module vmm_tb;
           push_operands(x[c]);
         end
         drain("workload operands");
-        taken_ops.delete();
-        taken_cycles.delete();
+        clear_take_log();
         for (int c = 0; c < 4; c++) push_mul(x[c]);
         for (int c = 0; c < 4; c++)
           for (int r = 0; r < 6; r++) push_read(c, AREA_R, r);
@@ -1604,6 +1656,8 @@ module vmm_tb;
       end
       push_result_reads(0);
       drain("illegal ops between passes");
+      check_pass_timing("illegal");
+      clear_take_log();
 
       // contexts 1 and 3 off, SAVE access on, no operand reads
       set_config(6'b01_0101);
@@ -1618,6 +1672,8 @@ module vmm_tb;
       end
       push_result_reads(2);
       drain("illegal ops, second configuration");
+      check_pass_timing("illegal");
+      clear_take_log();
 
       // nothing changed
       set_config(CFG_ALL);
@@ -1902,6 +1958,9 @@ module vmm_tb;
         opnd_gaps = $urandom_range(0, 3);
         if (choice == 0) begin
           logic [5:0] value = 6'($urandom) | 6'b00_0001;
+          drain("random");
+          check_pass_timing("random");
+          clear_take_log();
           set_config(value);
         end else if (choice == 1) begin
           logic [31:0] list[$];
@@ -1951,6 +2010,7 @@ module vmm_tb;
       end
       wb_policy = WB_READY;
       drain("random");
+      check_pass_timing("random");
     endtask
 
     task run_test();
@@ -2000,7 +2060,7 @@ module vmm_tb;
     if (!$value$plusargs("test=%s", test)) test = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 150.0;
     void'($urandom(seed));
     skew_ns = period_ns / 4.0;
     rst_n = 1'b0;

@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tests/bench/run.sh [pattern]   runs the bench for every plusargs entry that matches the pattern
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,7 +14,7 @@ if [ "${1:-}" = --one ]; then
   status=0
   (cd "$root" && "$build/obj/vmm_tb" +verilator+seed+7 +verilator+rand+reset+2 $args +period_ns=$period) \
     >"$log" 2>&1 || status=$?
-  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  seconds=$(awk -v begin="$begin" -v end="$(date +%s.%N)" 'BEGIN { print end - begin }')
   last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$' "$log" | tail -1)
   verdict=FAIL
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log"; then
@@ -57,6 +56,10 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
 fi
 
 echo "$runs" | grep -- "$pattern" >"$build/selected" || true
+if [ ! -s "$build/selected" ]; then
+  echo "no run matches '$pattern'"
+  exit 1
+fi
 rm -f "$build"/logs/*.verdict
 tr '\n' '\0' <"$build/selected" | xargs -0 -P 4 -I{} sh "$0" --one {}
 
