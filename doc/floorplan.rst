@@ -1,0 +1,382 @@
+Floorplan and clocking
+======================
+
+Rishiri-VMM is laid out as eight hardened lane tiles (module vmm_lane) in one row under a top level (module vmm) that also holds the eight fakeram_256x64 SRAMs. The tiles are built once and placed eight times. Everything is ASAP7, timed at the slow corner SS (0.63 V, 100 C) with the fast corner FF for hold, in ps and fF as the kit's Liberty files give them. The specification (Lane, Top, Clocks and resets) gives the function that this document lays out.
+
+Each figure below names the run that produced it as the make target and the first eight digits of its stage stamp, which is a hash of the stage's inputs, so that a figure can be traced to the exact netlist and settings.
+
+Levels and layers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - supply
+     - supply pins
+   * - lane tile
+     - M1 to M6
+     - rails on M1 and M2, straps on M5 and M6
+     - M6
+   * - top
+     - M1 to M7
+     - rails on M1 and M2, straps on M5 and M6 outside the tiles, mesh on M7, M8 and M9
+     - M9
+
+The preferred directions of the technology LEF decide the pin layers. M4 and M6 run horizontally and carry the pins on the west and east edges, and M5 runs vertically and carries the pins on the south and north edges. Pins sit on the layer's tracks (pitch 48 nm on M4 and M5).
+
+Lane tile
+---------
+
+Size
+~~~~
+
+The tile is sized from the synthesized netlist after its flip-flops have become scan flip-flops, so that the placed area already includes scan. The core holds these cells and the taps at 58% utilization, and the die is twice as tall as it is wide. The core edge sits 1.08 um inside the die on every side, which keeps the rows and the M1 and M2 tracks on the kit's grid (a multiple of 0.27 um in y and 0.108 um in x from the die origin). The width is chosen in whole sites so that the utilization comes nearest 58%, and the height follows from the 1:2 aspect of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - cells after synthesis
+     - 17,779, of which 15,928 logic, 1,849 buffers and 2 ties
+     - lane-synth 369582eb
+   * - flip-flops and clock gates
+     - 817 and 10
+     - lane-synth 369582eb
+   * - cell area with scan flip-flops
+     - 2,242.7 um2
+     - lane-floorplan 574ddd9a
+   * - tap area
+     - 24.1 um2
+     - lane-floorplan 574ddd9a
+   * - core
+     - 43.686 um by 89.370 um, 331 rows
+     - lane-floorplan 574ddd9a
+   * - die
+     - 45.846 um by 91.692 um
+     - lane-floorplan 574ddd9a
+   * - utilization at sizing
+     - 58.06%
+     - lane-floorplan 574ddd9a
+   * - utilization after placement
+     - 56.35% (repair removed more synthesis buffers than it added)
+     - lane-place 6c0c45ff
+
+The synthesized tile is smaller than the 26,000 cells planned for it, so the die is about 46 um by 92 um rather than the 52 um by 104 um of the first estimate.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - order
+   * - clk
+     - south
+     - M5
+     - middle of the edge, where the top's clock branch arrives
+   * - mem_rdata, mem_wdata
+     - south
+     - M5
+     - west half, bits interleaved, facing the SRAM's pins
+   * - bcast_limb, bcast_mac, bcast_last, bcast_fold, bcast_op, bcast_word, rst, scan_en, scan_in, scan_out
+     - south
+     - M5
+     - east half
+   * - chain_in
+     - west
+     - M4
+     - bit i on the row of accumulator bit i
+   * - chain_out
+     - east
+     - M4
+     - bit i on the row of accumulator bit i
+   * - res_out
+     - north
+     - M5
+     - bit 0 at the west, spread over the edge
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+The registers of the datapath are placed from the slice map before global placement and then fixed. Bits run up the tile with bit 0 at the south, and each stage has its own column. A bit takes 2.6 rows (0.702 um) on average, so the 116 bits of the accumulator reach row 304 of the 331, and the sum and carry of one bit sit in two adjacent rows of the same column. The rest register holds bits 52 to 115 of the resolved value and the high words of the accumulator hold bits 64 to 115, so each is offset by that many bits. The script finds the registers by name pattern, snaps them to free sites of their row, and stops if a pattern matches no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - column from the west edge of the core
+     - bits
+   * - operand
+     - local_limb, broadcast_limb
+     - 1.0 um
+     - 0 to 51
+   * - tree
+     - tree_sum, tree_carry
+     - 29.0 um
+     - 0 to 115
+   * - accumulator
+     - sum_low, sum_high, carry_low, carry_high
+     - 32.5 um
+     - 0 to 115
+   * - rest
+     - rest
+     - 37.0 um
+     - 52 to 115
+   * - chain
+     - chain_out
+     - 41.5 um
+     - 0 to 63
+
+The Booth recoding, the partial products and the compressor tree fill the space between the operand and tree columns. The 4:2 level of the accumulate loop sits between the tree and accumulator columns, and the resolve adder between the accumulator and rest columns, so that the chain leaves from the east edge.
+
+Power grid
+~~~~~~~~~~
+
+Rails on M1 and M2 follow the rows. Straps of 0.12 um on M5 and 0.288 um on M6 run at a pitch of 5.4 um, and the M6 straps are the tile's supply pins, which the top reaches with its M7 straps.
+
+Lane I/O budgets
+----------------
+
+The budgets split each boundary path between the tile and the top. They count from the mean clock arrival at the registers, as the sign-off's port rules require, and are the same in shift mode, where the 10 ns period leaves them slack. A path inside a tile has about 915 ps of logic and wire at SS (1,111 ps less 35 ps of uncertainty, about 100 ps of SDFHx1 clock to output and setup, and the 5% derates on data and on the clock paths that are not shared), and a path across a tile boundary about 875 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay
+     - max
+     - min
+     - derivation
+   * - bcast_*, rst
+     - input
+     - 400 ps
+     - 60 ps
+     - From the top's broadcast register through about 250 um of buffered wire. The register's clock to output with its inverter took 86 ps, and the pins of the farthest tile were reached at 343 ps (vmm-place 591f2ebd). The tile keeps 676 ps for the operand mux.
+   * - mem_rdata
+     - input
+     - 290 ps
+     - 190 ps
+     - SRAM clock to output of 218 ps, which takes 10% derate as a typical-only view (240 ps), and about 60 um of wire. The minimum is 218 ps less 10%. In the placed top the pins were reached at up to 321 ps, above the budget, because the read data also feeds the top's own logic and the top has had no timing repair yet (vmm-place 591f2ebd).
+   * - chain_in
+     - input
+     - 180 ps
+     - 20 ps
+     - The west tile's chain register drives its chain_out pin within 170 ps, and the 12 um channel adds about 10 ps. Most of the cycle, 896 ps, is left for the resolve adder that chain_in feeds.
+   * - chain_out
+     - output
+     - 906 ps
+     - 0 ps
+     - The complement of chain_in. The chain register must reach the pin within 170 ps (1,076 ps less 906 ps). The placed tile reaches it in 132 ps (lane-place 6c0c45ff).
+   * - mem_wdata
+     - output
+     - 400 ps
+     - 0 ps
+     - About 60 um to the SRAM, the wrapper's write-data mux, the SRAM's 50 ps setup with its derate, and room for about five hold buffers at the SRAM pins. The registered output needs far less than the 676 ps left in the tile.
+   * - res_out
+     - output
+     - 600 ps
+     - 0 ps
+     - The write-back register sits in the north strip right above the tile. The tile keeps 476 ps to bring the registered data up to 90 um north.
+   * - scan_in, scan_out
+     - input, output
+     - 400 ps, 600 ps in func, 3 ns in shift
+     - 60 ps, 0 ps
+     - In func the scan paths run to and from top registers like the broadcast and the read data, and are timed so, with no exception. In shift they take the 3 ns of the top's scan ports.
+
+Every port is driven by BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+Timing budget per stage
+-----------------------
+
+The table gives the worst slack at SS of the paths that end in each stage's registers after detailed placement, with ideal clocks, scan flip-flops, clock gates, 5% derates and the setup uncertainty (lane-place 6c0c45ff). No path has negative slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - budget
+     - worst slack
+   * - operand
+     - bcast_limb, mem_rdata
+     - operand registers
+     - 676 ps from bcast, 786 ps from mem_rdata
+     - 300.2 ps
+   * - tree
+     - operand registers
+     - tree registers
+     - 915 ps
+     - 151.9 ps
+   * - accumulate
+     - tree and accumulator registers
+     - accumulator registers
+     - 915 ps
+     - 120.5 ps
+   * - resolve, rest
+     - accumulator's next state, chain_in
+     - rest register
+     - 915 ps, 896 ps from chain_in
+     - 132.4 ps
+   * - resolve, chain
+     - accumulator's next state, chain_in
+     - chain register
+     - 915 ps, 896 ps from chain_in
+     - 160.9 ps
+   * - chain output
+     - chain register
+     - chain_out
+     - 170 ps
+     - 37.6 ps
+
+The tile's worst slack was 60.1 ps with only the slice registers placed, 42.6 ps after global placement, 36.9 ps after repair and 37.6 ps after detailed placement, always on chain_out. The clock tree is not built yet, so these figures leave out insertion delay and skew.
+
+Top level
+---------
+
+Size
+~~~~
+
+The top's utilization counts all its instances, that is cells, taps, SRAMs and tiles, over its core area, and is 52%. The width is set by the tile row: a west and an east strip of 10.8 um, eight tiles and seven channels. The height then follows from the utilization, in whole rows, and the core edge sits 2.16 um inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - cells after synthesis
+     - 19,236, of which 17,281 logic, 1,954 buffers and 1 tie, with 5,202 flip-flops and 48 clock gates
+     - vmm-synth 50272cc6
+   * - cell area with scan flip-flops
+     - 3,284.7 um2
+     - vmm-floorplan 84284876
+   * - SRAMs and tiles
+     - 39,247.6 um2
+     - vmm-floorplan 84284876
+   * - taps
+     - 329.6 um2
+     - vmm-floorplan 84284876
+   * - core
+     - 469.638 um by 175.500 um
+     - vmm-floorplan 84284876
+   * - die
+     - 473.958 um by 179.820 um
+     - vmm-floorplan 84284876
+   * - utilization at sizing
+     - 52.00%
+     - vmm-floorplan 84284876
+   * - utilization after placement
+     - 52.29%
+     - vmm-place 591f2ebd
+
+Tiles, channels and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles stand in one row, unrotated, at a pitch of 57.456 um. The pitch is the largest multiple of 0.432 um, the grid that the sites and the M4 and M5 tracks share, that leaves a channel of at most 12 um, so the tile pins land on the top's tracks and each channel is 11.610 um. The chain crosses each channel on M4 from one tile's east edge to the next tile's west edge at the same height.
+
+The SRAMs form a row flush with the south edge of the core, one centred under each tile, in orientation N. Their pins are all on the west edge, which then faces the memory pins on the west half of the tile's south edge. A halo of 1.08 um keeps rows and taps away from every tile and SRAM.
+
+The south strip between the SRAM row and the tiles is 71.280 um high and holds the sequencer and broadcast in the middle and the SRAM address and data logic beside each SRAM. The north strip above the tiles is 12.528 um high and holds the write-back register, one 64-bit slot above each tile. The west strip holds the ring and the scan logic.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - clk, rst_n
+     - south
+     - M5
+     - centre
+   * - issue_valid, issue_ready, issue_op, opnd_valid, opnd_ready
+     - south
+     - M5
+     - the centre gap between SRAMs 3 and 4
+   * - opnd_data slot s
+     - south
+     - M5
+     - the gap west of the SRAM of lane 7-s, which stores that slot
+   * - wb_data slot s
+     - north
+     - M5
+     - above lane 7-s
+   * - wb_valid, wb_ready
+     - north
+     - M5
+     - centre
+   * - ring_clk, ring_rst_n, ring_in, ring_out, scan_en, scan_in, scan_out
+     - west
+     - M4
+     - spread over the edge
+
+Placement
+~~~~~~~~~
+
+The top is placed with its tiles and SRAMs fixed. After detailed placement its worst slack at SS is 86.4 ps with no negative slack, with ideal clocks and the tiles' views from before their clock tree (vmm-place 591f2ebd). The sequencer and the broadcast gather in the middle of the south strip, as planned.
+
+Power grid
+~~~~~~~~~~
+
+Rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch feed the top's cells. Straps of 0.544 um on M7 at a 10.8 um pitch cross the whole core and reach the tiles' M6 pins, and straps of 1.6 um on M8 and M9 at a 21.6 um pitch form the mesh, with the supply pins on M9. The SRAMs' M4 rails meet M5 straps of their own. The vias between M6 and M7 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the deck's via spacing.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func
+     - period in shift
+     - setup uncertainty
+     - hold uncertainty
+   * - clk
+     - 1,111 ps
+     - 10,000 ps
+     - 35 ps
+     - 8 ps
+   * - ring_clk
+     - 10,000 ps
+     - 10,000 ps
+     - 300 ps
+     - 8 ps
+
+Each level has one constraint file for each mode and a shared file that both modes read. The mode file sets the period and the value of scan_en, which case analysis holds at 0 in func and at 1 in shift. Cells and nets take derates of 5% early and late, and the SRAM, which has a typical view only, 10% on its own delays. Port delays are set after the clocks, the case analysis and the loads, against the mean clock arrival at the registers.
+
+The top's port budgets are those of the interface (Ports): 610 ps on issue_valid, issue_op and wb_ready, 500 ps on opnd_valid and opnd_data, 555 ps on issue_ready, opnd_ready, wb_valid and wb_data, 4 ns on ring_in and ring_out against ring_clk, and 3 ns on the scan ports in shift. Scan chains 0 to 7 are on clk and chain 8 on ring_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+     - hold
+   * - rst_n to its synchronizer
+     - 1,111 ps, without clock latency
+     - none
+   * - ring_rst_n to its synchronizer
+     - 10,000 ps, without clock latency
+     - none
+   * - ring request and transfer register to clk
+     - 1,111 ps, without clock latency
+     - none
+   * - clk acknowledge to ring_clk
+     - 1,111 ps, without clock latency
+     - none
+
+The transfer register holds still while the request is open, and the clk side takes it only after the request has passed two flip-flops, so one clk period bounds both the request and the data.
+
+Insertion delay is at most 350 ps inside a tile and 595 ps from the top's clk pin. The tiles' timing views are written from the placed tile at the slow, typical and fast corners, one corner to a session, with a bare clock and no driving cell. Until the tile has its clock tree, these views carry the unbuffered gated clock nets and serve the top's floorplan and placement only.
