@@ -77,3 +77,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - moderate
      - The transfer register is not cleared by a ring reset and changes only while no request is open. A ring reset withdraws the request, so the clk side takes a whole configuration or none.
      - Ring unit test sweeping the ring reset over every phase of the handshake, and the testbench ring reset run.
+   * - 14
+     - At power-up both resets are asserted together, and the clk side leaves its reset about 20 ns before the ring reset has cleared the request flip-flop. A request that powers up set, with a random transfer register, was taken as a configuration, so every context could come up disabled. Found in the four-state reset simulation with the ring side started in that state.
+     - moderate
+     - The clk side takes no request while ring_rst_n is low or in the two clk cycles after it rises, through a synchronizer of its own.
+     - Ring unit test with both resets, and the testbench run that starts both resets together from a random state.

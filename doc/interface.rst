@@ -306,6 +306,8 @@ ring_rst_n resets the ring side: the configuration register, ring_out and the re
 - ring_rst_n must stay low for at least 3 ring_clk cycles.
 - ring_in is ignored until the third ring_clk edge after ring_rst_n rises, and the byte sampled at that edge is the first one taken.
 
+The clk side takes no request while ring_rst_n is low, nor in the two clk cycles after it rises. At power-up both resets must be asserted, and a request flip-flop that powers up set is then cleared by the ring reset before the clk side can take it.
+
 A reset of either side alone never leaves the other side waiting: a request left open by a clk-side reset is taken again after it, and an acknowledge left open by a ring-side reset is withdrawn before the next request.
 
 Scan

@@ -44,7 +44,7 @@ Slot order of window W
   The last slot of window W is the copy slot if there is one, else the last MAC slot of A and B, else a null slot placed after D. It comes at least 2 slots after the last slot of window W-1. Where a rule above is not met, idle slots are inserted before the slot in question.
 
 Passes
-  A pass runs windows W0 to min(W0+7, 2k+6), where W0 is the window counter (7 at the first pass). A pass begins with the row reads of its first window unless it directly follows the pass before it in the same multiplication (same context and k, and the next window), whose slots D have fetched them. A NOP or an illegal op between two passes takes one cycle and does not break the run. Any other op does, and all rules above then count from the first slot after it. The clear of a first pass rides on its first slot. After window 2k+6 the last pass writes the result rows not yet written, in order, each at least 5 slots after the last slot of the window that made its last digit. The pass ends with its last slot, and the next op is taken at the edge that ends that slot.
+  A pass runs windows W0 to min(W0+7, 2k+6), where W0 is the window counter (7 at the first pass). A pass begins with the row reads of its first window unless it directly follows the pass before it in the same multiplication (same context and k, and the next window), whose slots D have fetched them. A NOP or an illegal op between two passes takes one cycle and does not break the run. Any other op does, and a rule that refers to a slot before the break is then taken as met. The clear of a first pass rides on its first slot. After window 2k+6 the last pass writes the result rows not yet written, in order, each at least 5 slots after the last slot of the window that made its last digit. The pass ends with its last slot, and the next op is taken at the edge that ends that slot.
 
 The quotient row r holds q_(8r) to q_(8r+7), each in SRAM (5i + 2r + 1) mod 8 for q_(8r+i). The result row t holds r_(8t) to r_(8t+7), each in the SRAM of lane 7 - (i mod 8) for r_i. The top keeps two row buffers of each kind and fills them in turn, so that a row can still serve the newest quotient after the next row has started.
 

@@ -82,6 +82,8 @@ module vmm (
   logic [7:0][63:0] save_word;
   logic [7:0][63:0] lane_result;
   logic [7:0][63:0] chain;
+  logic [7:0][63:0] chain_in;
+  logic [7:0] fold;
   logic [7:0][63:0] operand_word;
   logic [7:0][63:0] row_word;
   logic [7:0] lane_scan_out;
@@ -111,6 +113,7 @@ module vmm (
   vmm_config u_config (
     .clk             (clk),
     .rst             (rst),
+    .ring_rst_n      (ring_rst_n),
     .xfer_data       (xfer_data),
     .xfer_req        (xfer_req),
     .xfer_ack        (xfer_ack),
@@ -124,7 +127,6 @@ module vmm (
   vmm_sequencer u_sequencer (
     .clk                    (clk),
     .rst                    (rst),
-    .scan_en                (scan_en),
     .issue_valid            (issue_valid),
     .issue_ready            (issue_ready),
     .issue_op               (issue_op),
@@ -254,7 +256,10 @@ module vmm (
     .wb_data    (wb_data)
   );
 
-  // lanes and their memories
+  // lanes and their memories; only lane 7 folds, lane 0 takes the wrap
+  assign chain_in = {chain[6:0], chain_first};
+  assign fold = {bcast_fold, 7'd0};
+
   for (genvar lane = 0; lane < 8; lane++) begin : lanes
     vmm_lane u_lane (
       .clk       (clk),
@@ -262,12 +267,12 @@ module vmm (
       .bcast_limb(bcast_limb),
       .bcast_mac (bcast_mac[lane]),
       .bcast_last(bcast_last),
-      .bcast_fold(lane == 7 ? bcast_fold : 1'b0),
+      .bcast_fold(fold[lane]),
       .bcast_op  (bcast_op),
       .bcast_word(bcast_word),
       .mem_rdata (read_data[lane]),
       .mem_wdata (save_word[lane]),
-      .chain_in  (lane == 0 ? chain_first : chain[(lane + 7) % 8]),
+      .chain_in  (chain_in[lane]),
       .chain_out (chain[lane]),
       .res_out   (lane_result[lane]),
       .scan_en   (scan_en),

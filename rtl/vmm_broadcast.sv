@@ -37,7 +37,7 @@ module vmm_broadcast (
   logic [3:2] fill_stage;
   logic [1:0] fill_row_q [3:2];
   logic [4:2] wrap_stage;
-  logic [2:0][7:0][51:0] limbs;
+  logic [24*52-1:0] limbs;
   logic [51:0] limb_next;
   logic limb_clk;
 
@@ -109,7 +109,7 @@ module vmm_broadcast (
         limb <= read_data[sram][51:0];
       end
 
-      assign limbs[row][sram] = limb;
+      assign limbs[52*(8*row+sram) +: 52] = limb;
     end
   end
 
@@ -117,7 +117,7 @@ module vmm_broadcast (
   always_comb begin
     limb_next = ({52{newest_select}} & newest_digit) | ({52{copy_select}} & chain_last[51:0]);
     for (int index = 0; index < 24; index++) begin
-      limb_next = limb_next | ({52{entry_select[index]}} & limbs[index / 8][index % 8]);
+      limb_next = limb_next | ({52{entry_select[index]}} & limbs[52*index +: 52]);
     end
   end
 

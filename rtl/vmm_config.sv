@@ -1,6 +1,7 @@
 module vmm_config (
   input  logic       clk,
   input  logic       rst,
+  input  logic       ring_rst_n,
   input  logic [5:0] xfer_data,
   input  logic       xfer_req,
   output logic       xfer_ack,
@@ -11,6 +12,7 @@ module vmm_config (
 );
 
   logic req_sync;
+  logic ring_ready;
   logic take;
 
   vmm_sync #(
@@ -22,7 +24,18 @@ module vmm_config (
     .q  (req_sync)
   );
 
-  assign take = req_sync && !xfer_ack && apply;
+  // a request is ignored while the ring side is held in reset, because at
+  // power-up the request flip-flop is random until the ring reset clears it
+  vmm_sync #(
+    .STAGES(2)
+  ) u_ring_ready_sync (
+    .clk(clk),
+    .rst(rst),
+    .d  (ring_rst_n),
+    .q  (ring_ready)
+  );
+
+  assign take = req_sync && !xfer_ack && apply && ring_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin

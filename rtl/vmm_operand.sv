@@ -17,7 +17,7 @@ module vmm_operand (
   logic take;
   logic full_next;
   logic row_clk;
-  logic [7:0][63:0] row;
+  logic [511:0] row;
 
   // handshake
   assign take = opnd_valid && opnd_ready;
@@ -51,12 +51,12 @@ module vmm_operand (
     logic [63:0] word;
 
     always_comb begin
-      word = {64{select_plain}} & row[7 - sram];
+      word = {64{select_plain}} & row[64*(7-sram) +: 64];
       for (int rotation = 0; rotation < 4; rotation++) begin
-        word = word | ({64{select_b[rotation]}} & row[(5 * (sram - 2 * rotation)) & 7]);
+        word = word | ({64{select_b[rotation]}} & row[64*((5*(sram-2*rotation)) & 7) +: 64]);
       end
       if (sram != 0) begin
-        word = word | ({64{select_copy}} & row[(8 - sram) & 7]);
+        word = word | ({64{select_copy}} & row[64*((8-sram) & 7) +: 64]);
       end
     end
 

@@ -19,28 +19,31 @@ module vmm_row_buffers (
   output logic [7:0][63:0] row_word
 );
 
-  logic [6:2] capture_stage;
-  logic [1:0] capture_target [6:2];
-  logic [2:0] capture_sram [6:2];
+  logic [5:2] capture_stage;
+  logic [1:0] capture_target [5:2];
+  logic [2:0] capture_sram [5:2];
+  logic [31:0] arriving;
   logic [3:2] restore_stage;
   logic [1:0] restore_target [3:2];
   logic [3:2] clear_stage;
   logic newest_clk;
   logic [51:0] newest_next;
-  logic capture_now;
   logic restore_now;
   logic clear_now;
-  logic [3:0][7:0][51:0] digits;
-  logic [3:0][7:0][51:0] upcoming;
+  logic [32*52-1:0] digits;
+  logic capture_now;
+  logic [7:0][51:0] load_word;
 
   // window end at slot edge n, lane 7's chain register is taken at n+3
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_stage <= '0;
+      arriving <= '0;
       restore_stage <= '0;
       clear_stage <= '0;
     end else begin
-      capture_stage <= {capture_stage[5:2], capture};
+      capture_stage <= {capture_stage[4:2], capture};
+      arriving <= capture_stage[5] ? 32'd1 << {capture_target[5], capture_sram[5]} : 32'd0;
       restore_stage <= {restore_stage[2], restore};
       clear_stage <= {clear_stage[2], clear};
     end
@@ -49,30 +52,35 @@ module vmm_row_buffers (
   always_ff @(posedge clk) begin
     capture_target[2] <= {capture_result, capture_buffer};
     capture_sram[2] <= capture_slot;
-    for (int stage = 3; stage <= 6; stage++) begin
-      capture_target[stage] <= capture_target[stage - 1];
-      capture_sram[stage] <= capture_sram[stage - 1];
-    end
+    capture_target[3] <= capture_target[2];
+    capture_target[4] <= capture_target[3];
+    capture_target[5] <= capture_target[4];
+    capture_sram[3] <= capture_sram[2];
+    capture_sram[4] <= capture_sram[3];
+    capture_sram[5] <= capture_sram[4];
     restore_target[2] <= restore_buffer;
     restore_target[3] <= restore_target[2];
   end
 
   // reset only opens the gates: the stage registers are clear from the
   // second reset edge on, so the digits load zero
-  assign capture_now = capture_stage[6];
   assign restore_now = restore_stage[3];
   assign clear_now = clear_stage[3] || rst;
+  assign capture_now = |arriving;
+
+  // one input word per SRAM, shared by its four digits
+  for (genvar sram = 0; sram < 8; sram++) begin : loads
+    assign load_word[sram] = restore_now ? read_data[sram][51:0] : chain_digit & {52{capture_now}};
+  end
 
   // digit registers, one clock gate per digit
   for (genvar buffer = 0; buffer < 4; buffer++) begin : buffers
     for (genvar sram = 0; sram < 8; sram++) begin : srams
-      logic arriving;
       logic enable;
       logic digit_clk;
       logic [51:0] digit;
 
-      assign arriving = capture_now && capture_target[6] == 2'(buffer) && capture_sram[6] == 3'(sram);
-      assign enable = clear_now || arriving || (restore_now && restore_target[3] == 2'(buffer));
+      assign enable = clear_now || arriving[8*buffer+sram] || (restore_now && restore_target[3] == 2'(buffer));
 
       vmm_clock_gate u_digit_gate (
         .clk        (clk),
@@ -82,17 +90,10 @@ module vmm_row_buffers (
       );
 
       always_ff @(posedge digit_clk) begin
-        if (restore_now) begin
-          digit <= read_data[sram][51:0];
-        end else if (capture_now) begin
-          digit <= chain_digit;
-        end else begin
-          digit <= '0;
-        end
+        digit <= load_word[sram];
       end
 
-      assign digits[buffer][sram] = digit;
-      assign upcoming[buffer][sram] = arriving ? chain_digit : digit;
+      assign digits[52*(8*buffer+sram) +: 52] = digit;
     end
   end
 
@@ -107,7 +108,7 @@ module vmm_row_buffers (
   always_comb begin
     newest_next = '0;
     for (int index = 0; index < 16; index++) begin
-      newest_next = newest_next | ({52{newest_select[index]}} & digits[index / 8][index % 8]);
+      newest_next = newest_next | ({52{newest_select[index]}} & digits[52*index +: 52]);
     end
   end
 
@@ -118,19 +119,22 @@ module vmm_row_buffers (
   // row word per SRAM, taking a digit that arrives at the same edge; the
   // window counter is saved as word 9 of lane 0
   for (genvar sram = 0; sram < 8; sram++) begin : words
+    logic bypass;
     logic [51:0] word;
 
     always_comb begin
+      bypass = 1'b0;
       word = '0;
       for (int buffer = 0; buffer < 4; buffer++) begin
-        word = word | ({52{select[buffer]}} & upcoming[buffer][sram]);
+        bypass = bypass || (select[buffer] && arriving[8*buffer+sram]);
+        word = word | ({52{select[buffer]}} & digits[52*(8*buffer+sram) +: 52]);
       end
       if (sram == 0) begin
         word = word | ({52{select[4]}} & {44'd0, window});
       end
     end
 
-    assign row_word[sram] = {12'd0, word};
+    assign row_word[sram] = {12'd0, bypass ? chain_digit : word};
   end
 
 endmodule

@@ -3,7 +3,6 @@ module vmm_sequencer
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
   input  logic        issue_valid,
   output logic        issue_ready,
   input  logic [31:0] issue_op,
@@ -77,7 +76,7 @@ module vmm_sequencer
   localparam logic [5:0] SAVE_WORD = 6'd52;
 
   typedef enum logic [3:0] {
-    ITEM_SETUP,
+    ITEM_NONE,
     ITEM_CLEAR_READ,
     ITEM_START_READ,
     ITEM_ELEMENT,
@@ -107,11 +106,12 @@ module vmm_sequencer
     WAIT_LAST,
     WAIT_OPERAND,
     WAIT_WRITEBACK,
-    WAIT_SETUP
+    WAIT_READS,
+    WAIT_NEVER
   } wait_t;
 
-  // one slot of the program: ends closes its window, closes is the last slot
-  // of its window's share, finishes is the last slot of the op
+  // a slot of the program: ends marks the lanes' window end, closes the last
+  // slot of the window's share and finishes the last slot of the op
   typedef struct packed {
     item_kind_t kind;
     logic [3:0] row;
@@ -156,42 +156,13 @@ module vmm_sequencer
     logic       pass_end;
   } facts_t;
 
-  typedef struct packed {
-    logic [2:0]      pass;
-    logic [2:0]      lane;
-    logic [2:0]      end_1;
-    logic [2:0]      end_2;
-    logic [2:0][1:0] read;
-  } ages_t;
-
-  localparam item_t FIRST_ELEMENT = '{
-    kind: ITEM_ELEMENT, row: 4'd0, quotient: 1'b0, offset: 5'd0, index: 4'd0,
-    wait_on: WAIT_READ_END, ends: 1'b1, closes: 1'b0, finishes: 1'b0
-  };
-
-  localparam item_t CLEAR_READ = '{
-    kind: ITEM_CLEAR_READ, row: 4'd0, quotient: 1'b0, offset: 5'd0, index: 4'd0,
-    wait_on: WAIT_DRAIN_PASS, ends: 1'b0, closes: 1'b0, finishes: 1'b0
-  };
-
-  localparam item_t SETUP = '{
-    kind: ITEM_SETUP, row: 4'd0, quotient: 1'b0, offset: 5'd0, index: 4'd0,
-    wait_on: WAIT_SETUP, ends: 1'b0, closes: 1'b0, finishes: 1'b0
-  };
-
-  // window 7 is the same for every k
-  localparam window_t FIRST_WINDOW = '{
-    elements: 1'b1, newest: 1'b0, row_high: 4'd0, row_low: 4'd0, offset_last: 5'd0,
-    position: 8'd0, reads: 2'd1, copy: 1'b0, fold: 1'b1, final_window: 1'b0,
-    quotient_due: 1'b0, quotient_full: 1'b0, result_due: 1'b0, result_row: 4'd0
-  };
-
   // op register and decode
   logic        op_valid;
-  logic [31:0] op;
-  logic        op_mul_shape;
+  logic [31:16] op;
+  logic        op_mul;
   logic        op_continues;
-  logic        op_clk;
+  logic        op_other;
+  logic [6:0]  op_limb_top;
   logic        take;
   logic [3:0]  opcode;
   logic [1:0]  op_context;
@@ -199,19 +170,12 @@ module vmm_sequencer
   logic [3:0]  op_area;
   logic [3:0]  op_row;
   logic [6:0]  op_limbs;
-  logic        op_enabled;
-  logic        row_legal;
-  logic        load_legal;
-  logic        read_legal;
-  logic        mul_legal;
-  logic        save_legal;
-  logic        restore_legal;
-  logic        norm_legal;
   logic        pass_in_range;
   logic        start_first;
   logic        start_continue;
-  logic        start_setup;
+  logic        start_resume;
   logic        start_other;
+  logic        decode;
 
   // sequencer state
   logic        running;
@@ -219,36 +183,61 @@ module vmm_sequencer
   item_t       current;
   item_t       successor;
   item_t       start_item;
-  item_t       follow;
+  item_t       resume_first;
+  item_t       resume_after;
   logic        go;
   logic        go_first;
+  logic        go_resume;
   logic        go_item;
   logic        advance;
+  logic        advance_now;
   logic        pass_over;
   logic        running_next;
   logic        finish_ahead;
   logic [6:0]  limbs;
   logic [6:0]  limb_top;
+  logic [6:0]  limbs_now;
+  logic [6:0]  limb_top_now;
   logic [1:0]  context_index;
   logic        prefetch_valid;
   logic [2:0]  windows_left;
   logic        last_pass_window;
-  logic        setup_active;
-  logic [1:0]  setup_step;
-  logic        setup_abort;
+  logic        refill;
+  logic        refill_first;
+  logic [7:0]  plan;
+  logic [7:0]  plan_plus;
+  logic [7:0]  window_1;
+  logic [7:0]  window_2;
+  logic [7:0]  window_3;
+  logic [7:0]  window_4;
   window_t     window_cur;
   window_t     window_next;
   window_t     window_ahead;
-  window_t     window_new;
-  logic [7:0]  plan;
-  logic [7:0]  plan_next;
+  window_t     window_a;
+  window_t     window_b;
+  window_t     window_c;
+  logic [7:0]  cur_position;
+  logic        cur_fold;
+  logic        cur_copy;
+  logic [3:0]  cur_result_row;
+  logic [7:0]  next_position;
   facts_t      facts_cur;
   facts_t      facts_next;
   facts_t      facts_pass;
-  ages_t       ages;
-  ages_t       ages_next;
+  facts_t      facts_a;
+  facts_t      facts_b;
+  logic [2:0]  pass_age;
+  logic [2:0]  pass_age_next;
+  logic [2:0]  lane_age;
+  logic [2:0]  lane_age_next;
   logic [2:0]  end_age;
   logic [2:0]  end_age_next;
+  logic [2:0]  end_age_1;
+  logic [2:0]  end_age_1_next;
+  logic [2:0]  end_age_2;
+  logic [2:0]  end_age_2_next;
+  logic [2:0][1:0] read_age;
+  logic [2:0][1:0] read_age_next;
   logic [3:0]  read_flight;
   logic        writeback_free;
   logic [3:1]  counter_stage;
@@ -291,29 +280,31 @@ module vmm_sequencer
     return (age == 2'd3) ? age : age + 2'd1;
   endfunction
 
-  function automatic logic satisfied(input wait_t wait_on, input logic [1:0] read_index, input ages_t age,
-                                     input logic operand, input logic writeback);
+  function automatic logic satisfied(input wait_t wait_on, input logic [1:0] read_index, input logic [2:0] pass,
+                                     input logic [2:0] lane, input logic [2:0] end_1, input logic [2:0] end_2,
+                                     input logic [2:0][1:0] read, input logic operand, input logic writeback,
+                                     input logic more_reads);
     logic ok;
     case (wait_on)
       WAIT_NONE: ok = 1'b1;
-      WAIT_DRAIN_PASS: ok = age.pass >= 3'd5;
-      WAIT_DRAIN: ok = age.lane >= 3'd5;
-      WAIT_READ: ok = age.read[read_index] >= 2'd2;
-      WAIT_READ_END: ok = age.read[read_index] >= 2'd2 && age.end_1 >= 3'd2;
-      WAIT_END: ok = age.end_1 >= 3'd2;
-      WAIT_COPY: ok = age.end_1 >= 3'd4;
-      WAIT_PREVIOUS: ok = age.end_2 >= 3'd5;
-      WAIT_LAST: ok = age.end_1 >= 3'd5;
+      WAIT_DRAIN_PASS: ok = pass >= 3'd5;
+      WAIT_DRAIN: ok = lane >= 3'd5;
+      WAIT_READ: ok = read[read_index] >= 2'd2;
+      WAIT_READ_END: ok = read[read_index] >= 2'd2 && end_1 >= 3'd2;
+      WAIT_END: ok = end_1 >= 3'd2;
+      WAIT_COPY: ok = end_1 >= 3'd4;
+      WAIT_PREVIOUS: ok = end_2 >= 3'd5;
+      WAIT_LAST: ok = end_1 >= 3'd5;
       WAIT_OPERAND: ok = operand;
       WAIT_WRITEBACK: ok = writeback;
+      WAIT_READS: ok = more_reads;
       default: ok = 1'b0;
     endcase
     return ok;
   endfunction
 
   function automatic logic window_slot(input item_kind_t kind);
-    return kind inside {ITEM_CLEAR_READ, ITEM_START_READ, ITEM_ELEMENT, ITEM_NEWEST, ITEM_QUOTIENT_ROW,
-                        ITEM_RESULT_ROW, ITEM_READ, ITEM_END, ITEM_TAIL};
+    return kind >= ITEM_CLEAR_READ && kind <= ITEM_TAIL;
   endfunction
 
   // slot builders
@@ -329,7 +320,11 @@ module vmm_sequencer
     item_t slot;
     slot = '0;
     slot.kind = ITEM_END;
-    slot.wait_on = facts.copy ? WAIT_COPY : WAIT_END;
+    if (facts.copy) begin
+      slot.wait_on = WAIT_COPY;
+    end else begin
+      slot.wait_on = WAIT_END;
+    end
     slot.ends = 1'b1;
     return closing(slot, 1'b1, facts.pass_end);
   endfunction
@@ -360,7 +355,9 @@ module vmm_sequencer
     item_t slot;
     slot = '0;
     slot.kind = ITEM_QUOTIENT_ROW;
-    slot.wait_on = facts.quotient_full ? WAIT_PREVIOUS : WAIT_NONE;
+    if (facts.quotient_full) begin
+      slot.wait_on = WAIT_PREVIOUS;
+    end
     return facts.quotient_due ?
            closing(slot, !facts.result_due && !facts.reads_follow && !facts.end_follows, facts.pass_end) :
            after_quotient(facts);
@@ -371,7 +368,9 @@ module vmm_sequencer
     slot = '0;
     slot.kind = ITEM_NEWEST;
     slot.ends = !facts.copy;
-    slot.wait_on = facts.copy ? WAIT_NONE : WAIT_END;
+    if (!facts.copy) begin
+      slot.wait_on = WAIT_END;
+    end
     return facts.newest ?
            closing(slot, !facts.quotient_due && !facts.result_due && !facts.reads_follow && !facts.copy,
                    facts.pass_end) :
@@ -389,13 +388,35 @@ module vmm_sequencer
     slot.offset = offset;
     last_element = offset == facts.offset_last;
     slot.ends = last_element && !facts.newest && !facts.copy;
-    slot.wait_on = slot.ends ? WAIT_READ_END : WAIT_READ;
+    if (slot.ends) begin
+      slot.wait_on = WAIT_READ_END;
+    end else begin
+      slot.wait_on = WAIT_READ;
+    end
     return closing(slot, last_element && !facts.newest && !facts.quotient_due && !facts.result_due &&
                    !facts.reads_follow && !facts.copy, facts.pass_end);
   endfunction
 
   function automatic item_t first_item(input facts_t facts);
     return facts.elements ? element_item(facts.row_high, 1'b0, 5'd0, facts) : after_elements(facts);
+  endfunction
+
+  function automatic item_t fixed_item(input item_kind_t kind, input wait_t wait_on, input logic ends);
+    item_t slot;
+    slot = '0;
+    slot.kind = kind;
+    slot.wait_on = wait_on;
+    slot.ends = ends;
+    return slot;
+  endfunction
+
+  function automatic window_t first_window();
+    window_t first;
+    first = '0;
+    first.elements = 1'b1;
+    first.reads = 2'd1;
+    first.fold = 1'b1;
+    return first;
   endfunction
 
   function automatic item_t step_item(input item_kind_t kind, input logic [3:0] index, input logic finishes);
@@ -413,7 +434,11 @@ module vmm_sequencer
     slot = '0;
     slot.kind = ITEM_TAIL;
     slot.index = index;
-    slot.wait_on = (previous && index == first) ? WAIT_PREVIOUS : WAIT_LAST;
+    if (previous && index == first) begin
+      slot.wait_on = WAIT_PREVIOUS;
+    end else begin
+      slot.wait_on = WAIT_LAST;
+    end
     slot.finishes = index == last;
     return slot;
   endfunction
@@ -429,82 +454,138 @@ module vmm_sequencer
     end
   end
 
-  // a pass that continues the run is recognised on its way in
-  vmm_clock_gate u_op_gate (
-    .clk        (clk),
-    .enable     (take),
-    .test_enable(scan_en),
-    .gated_clk  (op_clk)
-  );
+  // legality is judged as the op is taken, against the configuration of that
+  // cycle, and a pass that continues the run is recognised there too
+  function automatic logic legal_other(input logic [31:0] packet, input logic [3:0] enable, input logic save_access,
+                                       input logic operand_read);
+    logic [3:0] code;
+    logic [3:0] area;
+    logic enabled;
+    logic row;
+    logic load;
+    logic read;
+    logic state;
+    logic norm;
+    code = packet[31:28];
+    area = packet[25:22];
+    enabled = enable[packet[27:26]];
+    row = packet[19:16] <= 4'd9 && packet[21:20] == 2'd0 && packet[15:0] == 16'd0;
+    load = code == OPCODE_LOAD && enabled && row &&
+           (area == AREA_A || area == AREA_B || area == AREA_M || (area == AREA_SAVE && save_access));
+    read = code == OPCODE_READ && enabled && row &&
+           (area == AREA_R || ((area == AREA_A || area == AREA_M) && operand_read) || (area == AREA_SAVE && save_access));
+    state = (code == OPCODE_SAVE || code == OPCODE_RESTORE) && enabled && packet[25:0] == 26'd0;
+    norm = code == OPCODE_NORM && packet[27:0] == 28'd0;
+    return load || read || state || norm;
+  endfunction
 
-  always_ff @(posedge op_clk) begin
-    op <= issue_op;
-    op_mul_shape <= issue_op[31:28] == OPCODE_MUL && issue_op[24:23] == 2'd0 && issue_op[15:0] == 16'd0 &&
-                    issue_op[22:16] >= 7'd2 && issue_op[22:16] <= 7'd80;
-    op_continues <= issue_op == {OPCODE_MUL, context_index, 3'd0, limbs, 16'd0};
+  always_ff @(posedge clk) begin
+    if (take) begin
+      op <= issue_op[31:16];
+      op_mul <= issue_op[31:28] == OPCODE_MUL && cfg_ctx_enable[issue_op[27:26]] && issue_op[24:23] == 2'd0 &&
+                issue_op[15:0] == 16'd0 && issue_op[22:16] >= 7'd2 && issue_op[22:16] <= 7'd80;
+      op_continues <= issue_op == {OPCODE_MUL, context_index, 3'd0, limbs, 16'd0} && cfg_ctx_enable[context_index];
+      op_other <= legal_other(issue_op, cfg_ctx_enable, cfg_save_access, cfg_operand_read);
+      op_limb_top <= issue_op[22:16] - 7'd1;
+    end
   end
 
-  // op decode
   assign opcode = op[31:28];
   assign op_context = op[27:26];
   assign op_first = op[25];
   assign op_area = op[25:22];
   assign op_row = op[19:16];
   assign op_limbs = op[22:16];
-  assign op_enabled = cfg_ctx_enable[op_context];
-  assign row_legal = op_row <= 4'd9 && op[21:20] == 2'd0 && op[15:0] == 16'd0;
 
-  assign load_legal = opcode == OPCODE_LOAD && op_enabled && row_legal &&
-                      (op_area == AREA_A || op_area == AREA_B || op_area == AREA_M ||
-                       (op_area == AREA_SAVE && cfg_save_access));
-  assign read_legal = opcode == OPCODE_READ && op_enabled && row_legal &&
-                      (op_area == AREA_R || ((op_area == AREA_A || op_area == AREA_M) && cfg_operand_read) ||
-                       (op_area == AREA_SAVE && cfg_save_access));
-  assign mul_legal = op_mul_shape && op_enabled;
-  assign save_legal = opcode == OPCODE_SAVE && op_enabled && op[25:0] == 26'd0;
-  assign restore_legal = opcode == OPCODE_RESTORE && op_enabled && op[25:0] == 26'd0;
-  assign norm_legal = opcode == OPCODE_NORM && op[27:0] == 28'd0;
+  // a held run implies that its next window is in range
+  assign pass_in_range = window <= {op_limb_top, 1'b0} + 8'd8;
+  assign start_first = op_valid && op_mul && op_first;
+  assign start_continue = op_valid && op_continues && prefetch_valid;
+  assign start_resume = op_valid && op_mul && !op_first && !(op_continues && prefetch_valid) && pass_in_range;
+  assign start_other = op_valid && op_other;
+  assign decode = start_first || start_resume;
 
-  // a held run implies that its next window is in range; other passes check during setup
-  assign start_first = op_valid && mul_legal && op_first;
-  assign start_continue = op_valid && op_continues && prefetch_valid && cfg_ctx_enable[context_index];
-  assign start_setup = op_valid && mul_legal && !op_first && !(op_continues && prefetch_valid);
-  assign pass_in_range = window <= {limbs, 1'b0} + 8'd6;
-  assign start_other = op_valid && (load_legal || read_legal || save_legal || restore_legal || norm_legal);
+  // window parameters: a resumed pass computes windows W to W+2 for its k, a
+  // window advance the window three ahead; a first pass takes window 7 as it
+  // is for every k and fills windows 8 and 9 in the next cycle, and a resumed
+  // pass that closes its first window at once refills the third in the next
+  vmm_window u_window_a (
+    .window       (window),
+    .window_plus  (window_1),
+    .limb_top     (op_limb_top),
+    .elements     (window_a.elements),
+    .newest       (window_a.newest),
+    .row_high     (window_a.row_high),
+    .row_low      (window_a.row_low),
+    .offset_last  (window_a.offset_last),
+    .position     (window_a.position),
+    .reads        (window_a.reads),
+    .copy         (window_a.copy),
+    .fold         (window_a.fold),
+    .final_window (window_a.final_window),
+    .quotient_due (window_a.quotient_due),
+    .quotient_full(window_a.quotient_full),
+    .result_due   (window_a.result_due),
+    .result_row   (window_a.result_row)
+  );
 
-  // window parameters, three windows ahead of the current one
-  always_ff @(posedge clk) begin
-    if (start_first) begin
-      plan <= 8'd8;
-      plan_next <= 8'd9;
-    end else if (start_setup) begin
-      plan <= window;
-      plan_next <= window + 8'd1;
-    end else if (setup_active || (go_item && advance)) begin
-      plan <= plan_next;
-      plan_next <= plan_next + 8'd1;
+  vmm_window u_window_b (
+    .window       (window_1),
+    .window_plus  (window_2),
+    .limb_top     (op_limb_top),
+    .elements     (window_b.elements),
+    .newest       (window_b.newest),
+    .row_high     (window_b.row_high),
+    .row_low      (window_b.row_low),
+    .offset_last  (window_b.offset_last),
+    .position     (window_b.position),
+    .reads        (window_b.reads),
+    .copy         (window_b.copy),
+    .fold         (window_b.fold),
+    .final_window (window_b.final_window),
+    .quotient_due (window_b.quotient_due),
+    .quotient_full(window_b.quotient_full),
+    .result_due   (window_b.result_due),
+    .result_row   (window_b.result_row)
+  );
+
+  always_comb begin
+    if (start_resume || refill || refill_first) begin
+      plan = window_2;
+      plan_plus = window_3;
+    end else begin
+      plan = window_3;
+      plan_plus = window_4;
     end
   end
 
-  vmm_window u_window (
+  vmm_window u_window_c (
     .window       (plan),
-    .window_plus  (plan_next),
-    .limb_top     (limb_top),
-    .elements     (window_new.elements),
-    .newest       (window_new.newest),
-    .row_high     (window_new.row_high),
-    .row_low      (window_new.row_low),
-    .offset_last  (window_new.offset_last),
-    .position     (window_new.position),
-    .reads        (window_new.reads),
-    .copy         (window_new.copy),
-    .fold         (window_new.fold),
-    .final_window (window_new.final_window),
-    .quotient_due (window_new.quotient_due),
-    .quotient_full(window_new.quotient_full),
-    .result_due   (window_new.result_due),
-    .result_row   (window_new.result_row)
+    .window_plus  (plan_plus),
+    .limb_top     (decode ? op_limb_top : limb_top),
+    .elements     (window_c.elements),
+    .newest       (window_c.newest),
+    .row_high     (window_c.row_high),
+    .row_low      (window_c.row_low),
+    .offset_last  (window_c.offset_last),
+    .position     (window_c.position),
+    .reads        (window_c.reads),
+    .copy         (window_c.copy),
+    .fold         (window_c.fold),
+    .final_window (window_c.final_window),
+    .quotient_due (window_c.quotient_due),
+    .quotient_full(window_c.quotient_full),
+    .result_due   (window_c.result_due),
+    .result_row   (window_c.result_row)
   );
+
+  assign cur_position = start_resume ? window_a.position : window_cur.position;
+  assign cur_fold = start_resume ? window_a.fold : window_cur.fold;
+  assign cur_copy = start_resume ? window_a.copy : window_cur.copy;
+  assign cur_result_row = start_resume ? window_a.result_row : window_cur.result_row;
+  assign next_position = start_resume ? window_b.position : window_next.position;
+  assign limbs_now = start_resume ? op_limbs : limbs;
+  assign limb_top_now = start_resume ? op_limb_top : limb_top;
 
   assign last_pass_window = windows_left == 3'd0 || window_cur.final_window;
 
@@ -537,27 +618,83 @@ module vmm_sequencer
 
     facts_pass = facts_next;
     facts_pass.pass_end = 1'b0;
+
+    facts_a.elements = window_a.elements;
+    facts_a.newest = window_a.newest;
+    facts_a.quotient_due = window_a.quotient_due;
+    facts_a.quotient_full = window_a.quotient_full;
+    facts_a.result_due = window_a.result_due;
+    facts_a.copy = window_a.copy;
+    facts_a.end_follows = window_a.copy || !(window_a.elements || window_a.newest);
+    facts_a.reads_follow = !window_a.final_window && window_b.elements;
+    facts_a.next_reads = window_b.reads;
+    facts_a.offset_last = window_a.offset_last;
+    facts_a.row_high = window_a.row_high;
+    facts_a.pass_end = 1'b0;
+
+    facts_b.elements = window_b.elements;
+    facts_b.newest = window_b.newest;
+    facts_b.quotient_due = window_b.quotient_due;
+    facts_b.quotient_full = window_b.quotient_full;
+    facts_b.result_due = window_b.result_due;
+    facts_b.copy = window_b.copy;
+    facts_b.end_follows = window_b.copy || !(window_b.elements || window_b.newest);
+    facts_b.reads_follow = !window_b.final_window && window_c.elements;
+    facts_b.next_reads = window_c.reads;
+    facts_b.offset_last = window_b.offset_last;
+    facts_b.row_high = window_b.row_high;
+    facts_b.pass_end = 1'b0;
   end
 
   // tail rows follow window 2k+6, the first of them may wait on window 2k+5
-  assign tail_first = (limbs <= 7'd9) ? 4'd0 : 4'((limbs - 7'd2) >> 3);
-  assign tail_last = limb_top[6:3];
-  assign tail_previous = limbs >= 7'd9 && limb_top[2:0] == 3'd0;
+  assign tail_first = (limbs_now <= 7'd9) ? 4'd0 : 4'((limbs_now - 7'd2) >> 3);
+  assign tail_last = limb_top_now[6:3];
+  assign tail_previous = limbs_now >= 7'd9 && limb_top_now[2:0] == 3'd0;
+
+  // first slots of a pass that fetches its own rows, built from the quick
+  // window flags only: with elements it opens with its row reads, and a
+  // second read waits one cycle until the read count is registered
+  always_comb begin
+    if (window_a.elements) begin
+      resume_first = step_item(ITEM_START_READ, 4'd0, 1'b0);
+      resume_after = fixed_item(ITEM_START_READ, WAIT_READS, 1'b0);
+      resume_after.index = 4'd1;
+    end else begin
+      resume_first = after_elements(facts_a);
+      case (resume_first.kind)
+        ITEM_QUOTIENT_ROW: resume_after = after_quotient(facts_a);
+        ITEM_RESULT_ROW: resume_after = after_result(facts_a);
+        ITEM_READ: resume_after = (window_b.reads != 2'd1) ? read_item(2'd1, facts_a) : end_item(facts_a);
+        default: begin
+          if (window_a.final_window) begin
+            resume_after = tail_item(tail_first, tail_first, tail_previous, tail_last);
+          end else begin
+            resume_after = after_elements(facts_b);
+          end
+        end
+      endcase
+    end
+  end
 
   // slot choice
-  assign current = start_first ? CLEAR_READ : item;
+  assign current = start_first ? fixed_item(ITEM_CLEAR_READ, WAIT_DRAIN_PASS, 1'b0) :
+                   start_resume ? resume_first : item;
   assign writeback_free = read_flight == 4'd0 && !writeback_valid;
-  assign go_first = start_first && ages.pass >= 3'd5;
-  assign go_item = (running || start_continue) && satisfied(item.wait_on, item.offset[4:3], ages, operand_full,
-                                                            writeback_free);
-  assign go = go_first || go_item;
+  assign go_first = start_first && pass_age >= 3'd5;
+  assign go_resume = start_resume && satisfied(resume_first.wait_on, 2'd0, pass_age, lane_age, end_age_1, end_age_2,
+                                               read_age, 1'b0, 1'b0, 1'b0);
+  assign go_item = (running || start_continue) && satisfied(item.wait_on, item.offset[4:3], pass_age, lane_age,
+                                                            end_age_1, end_age_2, read_age, operand_full,
+                                                            writeback_free, window_cur.reads[1]);
+  assign go = go_first || go_resume || go_item;
+  assign advance_now = (go_item && advance) || (go_resume && resume_first.closes);
 
   always_comb begin
     successor = item;
     advance = 1'b0;
     case (item.kind)
       ITEM_CLEAR_READ: begin
-        successor = FIRST_ELEMENT;
+        successor = fixed_item(ITEM_ELEMENT, WAIT_READ_END, 1'b1);
       end
       ITEM_START_READ: begin
         if (item.index[1:0] + 2'd1 != window_cur.reads) begin
@@ -657,52 +794,50 @@ module vmm_sequencer
     endcase
   end
 
-  // first slot of a pass that fetches its own rows
-  always_comb begin
-    if (window_cur.reads != 2'd0) begin
-      follow = step_item(ITEM_START_READ, 4'd0, 1'b0);
-    end else begin
-      follow = first_item(facts_cur);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
-      item <= SETUP;
+      item <= fixed_item(ITEM_NONE, WAIT_NEVER, 1'b0);
     end else begin
       running <= running_next;
-      if (start_first) begin
-        item <= go_first ? FIRST_ELEMENT : CLEAR_READ;
-      end else if (start_setup) begin
-        item <= SETUP;
+      if (start_first && go_first) begin
+        item <= fixed_item(ITEM_ELEMENT, WAIT_READ_END, 1'b1);
+      end else if (start_first) begin
+        item <= fixed_item(ITEM_CLEAR_READ, WAIT_DRAIN_PASS, 1'b0);
+      end else if (start_resume) begin
+        item <= go_resume ? resume_after : resume_first;
       end else if (start_other) begin
         item <= start_item;
       end else if (go) begin
         item <= successor;
-      end else if (setup_active && setup_step == 2'd2 && item.kind == ITEM_SETUP) begin
-        item <= follow;
+      end else if (item.wait_on == WAIT_READS) begin
+        item <= first_item(facts_cur);
       end
     end
   end
 
-  assign setup_abort = setup_active && setup_step == 2'd0 && item.kind == ITEM_SETUP && !pass_in_range;
-
   always_comb begin
-    running_next = running || start_first || start_continue || start_setup || start_other;
-    if ((go && current.finishes) || setup_abort) begin
+    running_next = running || start_first || start_continue || start_resume || start_other;
+    if (go && current.finishes) begin
       running_next = 1'b0;
     end
   end
 
   // issue_ready rises for the last cycle of the op; a pass looks one slot ahead
   always_comb begin
-    if (go_item) begin
+    finish_ahead = 1'b0;
+    if (go_resume) begin
+      finish_ahead = window_slot(resume_after.kind) && resume_after.finishes &&
+                     satisfied(resume_after.wait_on, resume_after.offset[4:3], pass_age_next, lane_age_next,
+                               end_age_1_next, end_age_2_next, read_age_next, 1'b0, 1'b0, 1'b0);
+    end else if (go_item) begin
       finish_ahead = window_slot(successor.kind) && successor.finishes &&
-                     satisfied(successor.wait_on, successor.offset[4:3], ages_next, 1'b0, 1'b0);
-    end else begin
+                     satisfied(successor.wait_on, successor.offset[4:3], pass_age_next, lane_age_next,
+                               end_age_1_next, end_age_2_next, read_age_next, 1'b0, 1'b0, 1'b0);
+    end else if (!go_first) begin
       finish_ahead = window_slot(current.kind) && current.finishes &&
-                     satisfied(current.wait_on, current.offset[4:3], ages_next, 1'b0, 1'b0);
+                     satisfied(current.wait_on, current.offset[4:3], pass_age_next, lane_age_next,
+                               end_age_1_next, end_age_2_next, read_age_next, 1'b0, 1'b0, 1'b0);
     end
     finish_ahead = finish_ahead && running_next;
   end
@@ -721,7 +856,7 @@ module vmm_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_valid <= 1'b0;
-    end else if (start_first || start_setup || start_other) begin
+    end else if (start_first || start_resume || start_other) begin
       prefetch_valid <= 1'b0;
     end else if (pass_over) begin
       prefetch_valid <= 1'b1;
@@ -731,110 +866,127 @@ module vmm_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (start_first || start_setup) begin
+    if (decode) begin
       limbs <= op_limbs;
-      limb_top <= op_limbs - 7'd1;
+      limb_top <= op_limb_top;
     end
-    if (start_first || start_setup || start_other) begin
+    if (decode || start_other) begin
       context_index <= op_context;
     end
   end
 
+  // window counter and the three windows after it
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start_first) begin
       window <= 8'd7;
-    end else if (start_first) begin
-      window <= 8'd7;
+      window_1 <= 8'd8;
+      window_2 <= 8'd9;
+      window_3 <= 8'd10;
+      window_4 <= 8'd11;
     end else if (counter_stage[3]) begin
       window <= counter_data;
-    end else if (go_item && advance) begin
-      window <= window + 8'd1;
+      window_1 <= counter_data + 8'd1;
+      window_2 <= counter_data + 8'd2;
+      window_3 <= counter_data + 8'd3;
+      window_4 <= counter_data + 8'd4;
+    end else if (advance_now) begin
+      window <= window_1;
+      window_1 <= window_2;
+      window_2 <= window_3;
+      window_3 <= window_4;
+      window_4 <= window_4 + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_first || start_continue || start_setup) begin
-      windows_left <= 3'd7;
-    end else if (go_item && advance) begin
+    if (start_first || start_continue || start_resume) begin
+      windows_left <= advance_now ? 3'd6 : 3'd7;
+    end else if (advance_now) begin
       windows_left <= last_pass_window ? 3'd7 : windows_left - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      setup_active <= 1'b0;
-      setup_step <= 2'd0;
-    end else if (start_first) begin
-      setup_active <= 1'b1;
-      setup_step <= 2'd1;
-    end else if (start_setup) begin
-      setup_active <= 1'b1;
-      setup_step <= 2'd0;
-    end else if (setup_active) begin
-      setup_active <= setup_step != 2'd2 && !setup_abort;
-      setup_step <= setup_step + 2'd1;
+      refill <= 1'b0;
+      refill_first <= 1'b0;
+    end else begin
+      refill <= start_resume && advance_now;
+      refill_first <= start_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_first) begin
-      window_cur <= FIRST_WINDOW;
-    end else if (setup_active && setup_step == 2'd0) begin
-      window_cur <= window_new;
-    end else if (go_item && advance) begin
+      window_cur <= first_window();
+    end else if (start_resume && advance_now) begin
+      window_cur <= window_b;
+      window_next <= window_c;
+    end else if (start_resume) begin
+      window_cur <= window_a;
+      window_next <= window_b;
+      window_ahead <= window_c;
+    end else if (refill_first) begin
+      window_next <= window_b;
+      window_ahead <= window_c;
+    end else if (refill) begin
+      window_ahead <= window_c;
+    end else if (advance_now) begin
       window_cur <= window_next;
-    end
-
-    if (setup_active && setup_step == 2'd1) begin
-      window_next <= window_new;
-    end else if (go_item && advance) begin
       window_next <= window_ahead;
-    end
-
-    if ((setup_active && setup_step == 2'd2) || (go_item && advance)) begin
-      window_ahead <= window_new;
+      window_ahead <= window_c;
     end
   end
 
-  // slot timing
+  // slot timing: ages of the events that the slot rules count from
   always_comb begin
     end_age_next = (go && current.ends) ? 3'd1 : inc3(end_age);
     if (start_first) begin
-      ages_next.end_1 = 3'd7;
-      ages_next.end_2 = 3'd7;
-    end else if (go_item && advance) begin
-      ages_next.end_1 = end_age_next;
-      ages_next.end_2 = inc3(ages.end_1);
+      end_age_1_next = 3'd7;
+      end_age_2_next = 3'd7;
+    end else if (advance_now) begin
+      end_age_1_next = end_age_next;
+      end_age_2_next = inc3(end_age_1);
     end else begin
-      ages_next.end_1 = inc3(ages.end_1);
-      ages_next.end_2 = inc3(ages.end_2);
+      end_age_1_next = inc3(end_age_1);
+      end_age_2_next = inc3(end_age_2);
     end
 
-    for (int index = 0; index < 3; index++) begin
-      if (go && current.kind inside {ITEM_CLEAR_READ, ITEM_START_READ, ITEM_READ} &&
-          current.index[1:0] == 2'(index)) begin
-        ages_next.read[index] = 2'd1;
-      end else begin
-        ages_next.read[index] = inc2(ages.read[index]);
-      end
+    read_age_next[0] = inc2(read_age[0]);
+    read_age_next[1] = inc2(read_age[1]);
+    read_age_next[2] = inc2(read_age[2]);
+    if (go && (current.kind == ITEM_CLEAR_READ || current.kind == ITEM_START_READ || current.kind == ITEM_READ)) begin
+      case (current.index[1:0])
+        2'd0: read_age_next[0] = 2'd1;
+        2'd1: read_age_next[1] = 2'd1;
+        default: read_age_next[2] = 2'd1;
+      endcase
     end
 
-    if (go && current.kind inside {ITEM_ELEMENT, ITEM_NEWEST, ITEM_END}) begin
-      ages_next.pass = 3'd1;
-      ages_next.lane = 3'd1;
+    if (go && (current.kind == ITEM_ELEMENT || current.kind == ITEM_NEWEST || current.kind == ITEM_END)) begin
+      pass_age_next = 3'd1;
+      lane_age_next = 3'd1;
     end else begin
-      ages_next.pass = inc3(ages.pass);
-      ages_next.lane = (go && current.kind == ITEM_NORM && current.index == 4'd2) ? 3'd1 : inc3(ages.lane);
+      pass_age_next = inc3(pass_age);
+      lane_age_next = (go && current.kind == ITEM_NORM && current.index == 4'd2) ? 3'd1 : inc3(lane_age);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ages <= '1;
+      pass_age <= '1;
+      lane_age <= '1;
       end_age <= '1;
+      end_age_1 <= '1;
+      end_age_2 <= '1;
+      read_age <= '1;
     end else begin
-      ages <= ages_next;
+      pass_age <= pass_age_next;
+      lane_age <= lane_age_next;
       end_age <= end_age_next;
+      end_age_1 <= end_age_1_next;
+      end_age_2 <= end_age_2_next;
+      read_age <= read_age_next;
     end
   end
 
@@ -856,16 +1008,16 @@ module vmm_sequencer
     end
   end
 
-  assign operand_release = go && current.finishes && current.kind inside {ITEM_LOAD, ITEM_LOAD_COPY};
+  assign operand_release = go && current.finishes && (current.kind == ITEM_LOAD || current.kind == ITEM_LOAD_COPY);
 
   // digits of the current window
   assign column = window[4:0] - 5'd7;
-  assign result_digit = column[3:0] - limbs[3:0];
+  assign result_digit = column[3:0] - limbs_now[3:0];
   assign newest_digit = window[4:0] - 5'd15;
   assign quotient_row = window[6:3] - 4'd2;
   assign element_mask = mask_from($signed({1'b0, current.row, 3'd0}) + 9'sd8 - $signed({2'd0, limbs}));
-  assign newest_mask = mask_from(9'sd16 - $signed({2'd0, limbs}));
-  assign copy_mask = (limbs >= 7'd8) ? 8'hfe : mask_from(9'sd9 - $signed({2'd0, limbs}));
+  assign newest_mask = mask_from(9'sd16 - $signed({2'd0, limbs_now}));
+  assign copy_mask = (limbs_now >= 7'd8) ? 8'hfe : mask_from(9'sd9 - $signed({2'd0, limbs_now}));
 
   // slot record
   always_ff @(posedge clk) begin
@@ -889,7 +1041,7 @@ module vmm_sequencer
     end else begin
       slot_mac <= '0;
       slot_last <= current.ends;
-      slot_fold <= current.ends && window_cur.fold;
+      slot_fold <= current.ends && cur_fold;
       slot_op <= OP_NONE;
       slot_source_limb <= 1'b0;
       slot_source_newest <= 1'b0;
@@ -925,7 +1077,7 @@ module vmm_sequencer
           slot_source_newest <= 1'b1;
         end
         ITEM_END: begin
-          if (window_cur.copy) begin
+          if (cur_copy) begin
             slot_mac <= copy_mask;
             slot_access <= copy_mask;
             slot_source_copy <= 1'b1;
@@ -948,10 +1100,10 @@ module vmm_sequencer
           slot_op <= (current.index <= 4'd4) ? OP_SAVE : OP_NONE;
           slot_access <= (current.index == 4'd9) ? 8'h01 : 8'hff;
           slot_write <= 1'b1;
-          slot_data_lane <= current.index inside {[4'd3 : 4'd7]};
+          slot_data_lane <= current.index >= 4'd3 && current.index <= 4'd7;
         end
         ITEM_RESTORE: begin
-          slot_op <= (current.index inside {[4'd1 : 4'd5]}) ? OP_RESTORE : OP_NONE;
+          slot_op <= (current.index >= 4'd1 && current.index <= 4'd5) ? OP_RESTORE : OP_NONE;
           slot_access <= (current.index == 4'd0) ? 8'h01 : 8'hff;
           slot_row_restore <= current.index >= 4'd6;
         end
@@ -967,14 +1119,14 @@ module vmm_sequencer
 
   // slot record fields that need no reset
   always_ff @(posedge clk) begin
-    slot_context <= start_first ? op_context : context_index;
+    slot_context <= decode ? op_context : context_index;
     slot_op_word <= (current.kind == ITEM_RESTORE) ? 3'(current.index - 4'd1) : current.index[2:0];
-    slot_entry <= {current.offset[4:3], window_cur.position[2:0] + current.offset[2:0]};
+    slot_entry <= {current.offset[4:3], cur_position[2:0] + current.offset[2:0]};
     slot_newest_select <= 16'd1 << {newest_digit[3], quotient_sram(newest_digit)};
     slot_fill_row <= current.index[1:0];
-    slot_capture_result <= !window_cur.fold;
-    slot_capture_buffer <= window_cur.fold ? column[3] : result_digit[3];
-    slot_capture_slot <= window_cur.fold ? quotient_sram(column) : 3'd7 - result_digit[2:0];
+    slot_capture_result <= !cur_fold;
+    slot_capture_buffer <= cur_fold ? column[3] : result_digit[3];
+    slot_capture_slot <= cur_fold ? quotient_sram(column) : 3'd7 - result_digit[2:0];
     slot_row_restore_buffer <= 2'(current.index - 4'd6);
     slot_keep_upper <= op_area == AREA_SAVE;
     slot_read_index <= current.index[1:0];
@@ -989,14 +1141,14 @@ module vmm_sequencer
     case (current.kind)
       ITEM_START_READ: begin
         slot_kind <= KIND_ROW_READ;
-        slot_position <= window_cur.position;
+        slot_position <= cur_position;
       end
       ITEM_CLEAR_READ: begin
         slot_kind <= KIND_ROW_READ;
       end
       ITEM_READ: begin
         slot_kind <= KIND_ROW_READ;
-        slot_position <= window_next.position;
+        slot_position <= next_position;
       end
       ITEM_ELEMENT: begin
         slot_word <= (current.quotient ? M_WORD : A_WORD) + {2'd0, current.row};
@@ -1013,8 +1165,8 @@ module vmm_sequencer
         slot_row_select <= quotient_row[0] ? 5'b00010 : 5'b00001;
       end
       ITEM_RESULT_ROW: begin
-        slot_word <= R_WORD + {2'd0, window_cur.result_row};
-        slot_row_select <= window_cur.result_row[0] ? 5'b01000 : 5'b00100;
+        slot_word <= R_WORD + {2'd0, cur_result_row};
+        slot_row_select <= cur_result_row[0] ? 5'b01000 : 5'b00100;
       end
       ITEM_TAIL: begin
         slot_word <= R_WORD + {2'd0, current.index};

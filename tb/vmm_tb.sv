@@ -745,8 +745,10 @@ module vmm_tb;
         // reads of the first window unless the pass before fetched them
         if (p == 0) begin
           window_elements(k, w, position, count, newest);
-          read_first = position[0];
-          for (int i = 0; i < (position[count - 1] - position[0] + 8) / 8; i++) read_slot[i] = slot++;
+          if (count > 0) begin
+            read_first = position[0];
+            for (int i = 0; i < (position[count - 1] - position[0] + 8) / 8; i++) read_slot[i] = slot++;
+          end
         end
 
         for (; w <= stop; w++) begin

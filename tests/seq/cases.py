@@ -172,6 +172,40 @@ def abandoned_case(seed):
     return stream
 
 
+def resumed_case(seed):
+    """Passes that each follow other ops, so every one fetches its own rows."""
+    rng = random.Random(seed)
+    stream = Stream()
+    jobs = [(0, 41, *operands(41, rng)), (1, 80, *operands(80, rng)), (2, 16, *operands(16, rng)),
+            (3, 9, *operands(9, rng))]
+    stream.ring(SAVE_ACCESS | OPERAND_READ | 0xF)
+    for context in range(4):
+        stream.load(context, vm.AREA_SAVE, 9, [rng.getrandbits(64) for _ in range(8)])
+    for context, k, a, b, m in jobs:
+        load_operands(stream, context, a, b, m)
+    stream.drain()
+    stream.mark("trace")
+    done = {context: 0 for context, *_ in jobs}
+    while any(done[context] < vm.pass_count(k) for context, k, *_ in jobs):
+        for context, k, a, b, m in jobs:
+            if done[context] >= vm.pass_count(k):
+                continue
+            stream.op(vm.op_restore(context))
+            stream.op(vm.op_mul(context, k, int(done[context] == 0)))
+            stream.read(context, vm.AREA_R, 0)
+            if done[context] + 1 < vm.pass_count(k):
+                stream.op(vm.op_mul(context, k, 0))
+            done[context] += 2
+            stream.op(vm.op_save(context))
+            stream.read(context, vm.AREA_SAVE, 9)
+    stream.drain()
+    stream.mark("untrace")
+    for context, k, a, b, m in jobs:
+        stream.read_rows(context, vm.AREA_R, (k - 1) // 8 + 1)
+        assert result_value(stream, k) == vm.montgomery(a, b, m, k)
+    return stream
+
+
 def mixed_case(seed):
     rng = random.Random(seed)
     stream = Stream()
@@ -289,6 +323,10 @@ def main():
     trace.add_argument("--k", type=int, required=True)
     trace.add_argument("--seed", type=int, default=1)
     trace.add_argument("--out", required=True)
+    resumed = commands.add_parser("resumed")
+    resumed.add_argument("--seed", type=int, default=1)
+    resumed.add_argument("--out", required=True)
+    resumed.add_argument("--trace", required=True)
     abandoned = commands.add_parser("abandoned")
     abandoned.add_argument("--seed", type=int, default=1)
     abandoned.add_argument("--out", required=True)
@@ -299,8 +337,8 @@ def main():
     args = parser.parse_args()
     if args.command == "trace":
         trace_case(args.k, args.seed).write(args.out)
-    elif args.command == "abandoned":
-        stream = abandoned_case(args.seed)
+    elif args.command in ("abandoned", "resumed"):
+        stream = abandoned_case(args.seed) if args.command == "abandoned" else resumed_case(args.seed)
         stream.write(args.out)
         pathlib.Path(args.trace).write_text("\n".join(stream.trace) + "\n")
     else:

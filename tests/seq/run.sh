@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${SEQ_TB_BUILD:-/var/cache/rishiri-build/seq_tb}
 mkdir -p "$build"
 
-sources=(
+rtl=(
   "$root/rtl/vmm_pkg.sv"
   "$root/tests/models/icg_model.sv"
   "$root/tests/models/fakeram_256x64.sv"
@@ -28,11 +28,14 @@ sources=(
   "$root/rtl/vmm_broadcast.sv"
   "$root/rtl/vmm_sequencer.sv"
   "$root/rtl/vmm.sv"
-  "$root/tests/seq/seq_tb.sv"
 )
 
-verilator --binary --timing -j 4 -Wall -Wno-fatal "$root/tests/seq/lint.vlt" \
-  --top-module seq_tb --Mdir "$build/obj" -o seq_tb "${sources[@]}" \
+# the block must lint clean apart from the waivers in lint.vlt
+verilator --lint-only -Wall --top-module vmm "$root/tests/seq/lint.vlt" "${rtl[@]}" \
+  > "$build/lint.log" 2>&1 || { grep '%' "$build/lint.log" | head -20; echo "seq FAIL"; exit 1; }
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module seq_tb --Mdir "$build/obj" -o seq_tb "${rtl[@]}" "$root/tests/seq/seq_tb.sv" \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 failed=0
@@ -65,20 +68,23 @@ for k in 2 3 8 9 16 41 80; do
   fi
 done
 
-# a first pass that waits for the lanes to drain
-python3 "$root/tests/seq/cases.py" abandoned --out stream_abandoned.txt --trace expected_abandoned.txt
-obj/seq_tb +stream=stream_abandoned.txt +trace=trace_abandoned.txt > run_abandoned.log
-grep -v '^figure' trace_abandoned.txt > trace_abandoned.cmp
-if ! grep -q '^seq_tb PASS' run_abandoned.log; then
-  echo "abandoned pass: results differ from the model"
-  failed=1
-elif ! diff -q expected_abandoned.txt trace_abandoned.cmp > /dev/null; then
-  echo "abandoned pass: slot trace differs from the model"
-  diff expected_abandoned.txt trace_abandoned.cmp | head -10 || true
-  failed=1
-else
-  echo "abandoned pass: $(grep -c . trace_abandoned.cmp) trace lines equal"
-fi
+# a first pass that waits for the lanes to drain, and passes that follow other ops
+for case in abandoned resumed; do
+  python3 "$root/tests/seq/cases.py" "$case" --out "stream_$case.txt" --trace "expected_$case.txt"
+  obj/seq_tb +stream="stream_$case.txt" +trace="trace_$case.txt" > "run_$case.log"
+  grep -v '^figure' "trace_$case.txt" > "trace_$case.cmp"
+  if ! grep -q '^seq_tb PASS' "run_$case.log"; then
+    echo "$case passes: results differ from the model"
+    grep ERROR "run_$case.log" | head -5 || true
+    failed=1
+  elif ! diff -q "expected_$case.txt" "trace_$case.cmp" > /dev/null; then
+    echo "$case passes: slot trace differs from the model"
+    diff "expected_$case.txt" "trace_$case.cmp" | head -10 || true
+    failed=1
+  else
+    echo "$case passes: $(grep -c . "trace_$case.cmp") trace lines equal, $(grep -o '[0-9]* rows checked' "run_$case.log")"
+  fi
+done
 
 # end-to-end op stream
 python3 "$root/tests/seq/cases.py" mixed --seed 1 --out stream_mixed.txt

@@ -1,9 +1,7 @@
-`timescale 1ns/1ps
-
 module seq_tb;
 
   // item kinds of the sequencer, in declaration order
-  localparam int ITEM_SETUP = 0;
+  localparam int ITEM_NONE = 0;
   localparam int ITEM_CLEAR_READ = 1;
   localparam int ITEM_START_READ = 2;
   localparam int ITEM_ELEMENT = 3;
@@ -65,6 +63,7 @@ module seq_tb;
   bit pending_finishes;
   bit pending_copy;
   bit after_last_pass;
+  bit other_op;
   int wb_policy;
 
   always #0.5 clk = !clk;
@@ -197,6 +196,7 @@ module seq_tb;
   always @(negedge clk) begin
     int kind;
     int label;
+    bit in_pass;
     if (pending) begin
       $fdisplay(trace_fd, "%0d %s", pending_cycle, slot_text());
       if (pending_finishes) begin
@@ -206,9 +206,14 @@ module seq_tb;
       pending = 1'b0;
     end
 
-    if (dut.u_sequencer.op_valid && dut.u_sequencer.opcode == 4'd3 && dut.u_sequencer.op_first &&
-        tracing && trace_start < 0) begin
+    // the model counts the slots of a pass afresh after any other legal op but a NOP
+    if (dut.u_sequencer.start_other) begin
+      other_op = 1'b1;
+    end
+    if (tracing && (dut.u_sequencer.start_first || dut.u_sequencer.start_resume ||
+                    dut.u_sequencer.start_continue) && (trace_start < 0 || other_op)) begin
       trace_start = cycle;
+      other_op = 1'b0;
     end
     if (after_last_pass && dut.u_sequencer.op_valid) begin
       $fdisplay(trace_fd, "figure %0d", cycle - trace_start);
@@ -216,8 +221,9 @@ module seq_tb;
     end
 
     kind = int'(dut.u_sequencer.current.kind);
-    if (trace_start >= 0 && (dut.u_sequencer.running || dut.u_sequencer.start_first || dut.u_sequencer.start_continue) &&
-        kind >= ITEM_CLEAR_READ && kind <= ITEM_TAIL) begin
+    in_pass = dut.u_sequencer.running || dut.u_sequencer.start_first || dut.u_sequencer.start_continue ||
+              dut.u_sequencer.start_resume;
+    if (trace_start >= 0 && in_pass && kind >= ITEM_CLEAR_READ && kind <= ITEM_TAIL) begin
       label = dut.u_sequencer.start_first ? 7 : int'(dut.u_sequencer.window) - (kind == ITEM_TAIL ? 1 : 0);
       if (dut.u_sequencer.go) begin
         pending = 1'b1;
@@ -227,9 +233,9 @@ module seq_tb;
         pending_index = int'(dut.u_sequencer.current.index);
         pending_row = int'(dut.u_sequencer.current.row);
         pending_quotient = dut.u_sequencer.current.quotient;
-        pending_position = (kind == ITEM_READ) ? int'(dut.u_sequencer.window_next.position) :
-                           (kind == ITEM_START_READ) ? int'(dut.u_sequencer.window_cur.position) : 0;
-        pending_copy = dut.u_sequencer.window_cur.copy;
+        pending_position = (kind == ITEM_READ) ? int'(dut.u_sequencer.next_position) :
+                           (kind == ITEM_START_READ) ? int'(dut.u_sequencer.cur_position) : 0;
+        pending_copy = dut.u_sequencer.cur_copy;
         pending_finishes = dut.u_sequencer.current.finishes;
         if (pending_finishes && (kind == ITEM_TAIL)) begin
           after_last_pass = 1'b1;
