@@ -109,9 +109,13 @@ check-floorplan: lane-place vmm-place
 ci: tools
 	@step() { local start=$$SECONDS; echo "== $$*"; "$$@"; echo "== $$((SECONDS - start)) s: $$*"; }; \
 	step signoff lock; \
-	step signoff run signoff/lane.toml --only lock,design,bench --out build/signoff/lane.ci; \
-	step signoff run signoff/vmm.toml --only lock,design,bench --out build/signoff/vmm.ci; \
+	step signoff run signoff/lane.toml --only lock,design,bench,mutants --out build/signoff/lane.ci; \
+	step signoff run signoff/vmm.toml --only lock,design,bench,mutants --out build/signoff/vmm.ci; \
 	step python3 -m pytest -q tests/test_model.py; \
+	step bash tests/lane/run.sh; \
+	step sh tests/ring/run.sh; \
+	step bash tests/seq/run.sh; \
+	step sh tests/xcheck/run.sh; \
 	step $(MAKE) --no-print-directory ci-flow; \
 	step signoff run signoff/lane.toml --early build/lane/place.odb; \
 	step $(MAKE) --no-print-directory vmm-synth lane-abstract; \

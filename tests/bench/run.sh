@@ -2,7 +2,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BENCH_BUILD:-/var/cache/rishiri-build/bench}
+build=${BENCH_BUILD:-$root/build/bench}
 period=1.111
 
 # one run from the project root, with a random register start

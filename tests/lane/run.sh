@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${LANE_TB_BUILD:-/var/cache/rishiri-build/lane_tb}
+build=${LANE_TB_BUILD:-$root/build/lane_tb}
 icg_model=${ICG_MODEL:-$root/tests/models/icg_model.sv}
 
 mkdir -p "$build"

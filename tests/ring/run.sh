@@ -2,7 +2,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=/var/cache/rishiri-build/ring_tb
+build=$root/build/ring_tb
 mkdir -p "$build"
 
 verilator --binary --timing -j 4 --timescale 1ps/1fs \

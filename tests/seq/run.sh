@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${SEQ_TB_BUILD:-/var/cache/rishiri-build/seq_tb}
+build=${SEQ_TB_BUILD:-$root/build/seq_tb}
 mkdir -p "$build"
 
 rtl=(

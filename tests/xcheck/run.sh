@@ -3,7 +3,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${XCHECK_RTL:-$root/rtl}
-build=${XCHECK_BUILD:-/var/cache/rishiri-build/xcheck}
+build=${XCHECK_BUILD:-$root/build/xcheck}
 
 for tool in iverilog vvp; do
   command -v "$tool" >/dev/null || { echo "XCHECK FAIL: $tool not found" >&2; exit 1; }

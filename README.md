@@ -1,0 +1,61 @@
+# Rishiri-VMM
+
+Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vector unit, in ASAP7 at 900 MHz. Eight hardened lane tiles, each with a 52x52 radix-4 Booth multiplier and a 116-bit carry-save accumulator, sit in a row under a top level that sequences the work, broadcasts one limb a cycle to all lanes and collects results. Eight 256x64 SRAMs along the south edge hold the operands of four 4096-bit contexts, so that a context can be saved and restored between instructions without its operands leaving the block.
+
+<img src="runs/vmm_place.png" width="640" alt="top level after detailed placement: eight lane tiles, the SRAM row along the south edge and the sequencer between them">
+
+The design is not signed off. Both levels are placed at the 1.111 ns clock with no negative slack at the slow corner. Scan stitching, clock trees, routing, GDS and a whole sign-off run are the next work.
+
+## Targets and measured results
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run (`signoff run --only bench`) | see runs/runs.rst |
+| multiplier digit width | 26 to 52 bits | 52 | lane-synth | see runs/runs.rst |
+| lane cells (estimate 26,000) | 52,000 planned, 1.5x at synthesis | 17,779 | lane-synth | see runs/runs.rst |
+| top cells of its own (estimate 16,000) | 32,000 planned, 1.5x at synthesis | 19,236 | vmm-synth | see runs/runs.rst |
+| lane placed setup slack at SS, ideal clocks | >= 0 (5% of the period at this stage) | +37.6 ps | lane-place | see runs/runs.rst |
+| top placed setup slack at SS, ideal clocks | >= 0 | +86.4 ps | vmm-place | see runs/runs.rst |
+| lane utilization, aspect | 58%, 1:2 | 58.06% at sizing, 56.35% placed, 45.846 x 91.692 um | lane-floorplan, lane-place | see runs/runs.rst |
+| top utilization (all instances over core) | 52% | 52.00% at sizing, 52.29% placed | vmm-floorplan, vmm-place | see runs/runs.rst |
+| channels between tiles | at most 12 um | 11.610 um | vmm-floorplan | see runs/runs.rst |
+| SLVT share per level | at most 35% | lane 39.8% (open) | lane-synth | see runs/runs.rst |
+| insertion delay, tile and block | 350 ps, 595 ps | not measured (no clock tree yet) | | |
+| static IR drop | 0.5% tile, 1.5% top | not measured | | |
+| setup and hold in every mode at SS and FF | >= 0 | not measured (no routed database) | | |
+
+Figures are copied from the run records in runs/. A figure with no run has not been measured.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| doc/ | specification, interface, floorplan and clocking, design review |
+| rtl/ | SystemVerilog, one module per file |
+| model/ | reference model, bit-exact at the limb level, with the cycle-by-cycle schedule |
+| tb/ | self-checking top-level testbench |
+| tests/ | model tests, lane, ring and sequencer unit tests, the four-state reset check, simulation models |
+| constraints/ | SDC per level and mode |
+| flow/ | the Tcl flow, per level: setup, floorplan, pins, power grid, slice placement, placement |
+| signoff/ | sign-off configuration per level and the locked limits |
+| runs/ | run table, run records and layout pictures |
+
+## Tools
+
+The build needs Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from that command counts as signed off.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It checks the lock, the design and the testbench of both levels with `signoff run --only`, runs the model and unit tests, takes the lane through placement and checks its constraints, runs `signoff run --early` on both levels and checks the floorplans.
+
+Other targets:
+
+    make lane-synth lane-floorplan lane-place
+    make lane-abstract vmm-synth vmm-floorplan vmm-place
+    make check-floorplan
+
+Each stage writes its database under build/ and is redone only when the content of its inputs changes. build/ may be a link to a cache folder.
