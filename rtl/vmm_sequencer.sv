@@ -163,6 +163,7 @@ module vmm_sequencer
   logic        op_continues;
   logic        op_other;
   logic [6:0]  op_limb_top;
+  logic [7:0]  op_last_window;
   logic        take;
   logic [3:0]  opcode;
   logic [1:0]  op_context;
@@ -174,6 +175,7 @@ module vmm_sequencer
   logic        start_first;
   logic        start_continue;
   logic        start_resume;
+  logic        resume_candidate;
   logic        start_other;
   logic        decode;
 
@@ -473,7 +475,8 @@ module vmm_sequencer
     load = code == OPCODE_LOAD && enabled && row &&
            (area == AREA_A || area == AREA_B || area == AREA_M || (area == AREA_SAVE && save_access));
     read = code == OPCODE_READ && enabled && row &&
-           (area == AREA_R || ((area == AREA_A || area == AREA_M) && operand_read) || (area == AREA_SAVE && save_access));
+           (area == AREA_R || ((area == AREA_A || area == AREA_M) && operand_read) ||
+            (area == AREA_SAVE && save_access));
     state = (code == OPCODE_SAVE || code == OPCODE_RESTORE) && enabled && packet[25:0] == 26'd0;
     norm = code == OPCODE_NORM && packet[27:0] == 28'd0;
     return load || read || state || norm;
@@ -487,6 +490,7 @@ module vmm_sequencer
       op_continues <= issue_op == {OPCODE_MUL, context_index, 3'd0, limbs, 16'd0} && cfg_ctx_enable[context_index];
       op_other <= legal_other(issue_op, cfg_ctx_enable, cfg_save_access, cfg_operand_read);
       op_limb_top <= issue_op[22:16] - 7'd1;
+      op_last_window <= {issue_op[22:16], 1'b0} + 8'd6;
     end
   end
 
@@ -498,10 +502,11 @@ module vmm_sequencer
   assign op_limbs = op[22:16];
 
   // a held run implies that its next window is in range
-  assign pass_in_range = window <= {op_limb_top, 1'b0} + 8'd8;
+  assign pass_in_range = window <= op_last_window;
   assign start_first = op_valid && op_mul && op_first;
   assign start_continue = op_valid && op_continues && prefetch_valid;
-  assign start_resume = op_valid && op_mul && !op_first && !(op_continues && prefetch_valid) && pass_in_range;
+  assign resume_candidate = op_valid && op_mul && !op_first && !(op_continues && prefetch_valid);
+  assign start_resume = resume_candidate && pass_in_range;
   assign start_other = op_valid && op_other;
   assign decode = start_first || start_resume;
 
@@ -550,7 +555,7 @@ module vmm_sequencer
   );
 
   always_comb begin
-    if (start_resume || refill || refill_first) begin
+    if (resume_candidate || refill || refill_first) begin
       plan = window_2;
       plan_plus = window_3;
     end else begin
@@ -562,7 +567,7 @@ module vmm_sequencer
   vmm_window u_window_c (
     .window       (plan),
     .window_plus  (plan_plus),
-    .limb_top     (decode ? op_limb_top : limb_top),
+    .limb_top     ((start_first || resume_candidate) ? op_limb_top : limb_top),
     .elements     (window_c.elements),
     .newest       (window_c.newest),
     .row_high     (window_c.row_high),

@@ -23,6 +23,7 @@ module vmm_window (
   logic signed [6:0] row_base;
   logic [3:0] limb_rows;
   logic class_present;
+  logic borrow;
   logic [3:0] class_rows;
   logic signed [6:0] low_bound;
   logic [3:0] span;
@@ -42,8 +43,11 @@ module vmm_window (
   assign low_bound = row_base - $signed({3'd0, class_rows});
   assign row_high = (row_base > $signed({3'd0, limb_rows})) ? limb_rows : row_base[3:0];
   assign row_low = (low_bound < 7'sd0) ? 4'd0 : low_bound[3:0];
-  assign elements = window >= 8'd7 && class_present &&
-                    $signed({3'd0, limb_rows}) + $signed({3'd0, class_rows}) >= row_base;
+  // limb rows plus class rows reach the row base, written without an adder:
+  // the class has limb_rows - borrow rows, so the test is 2 limb_rows + 1 -
+  // borrow >= group
+  assign borrow = window_class > limb_top[2:0];
+  assign elements = window >= 8'd7 && class_present && {limb_rows, !borrow} >= group;
   assign newest = elements && row_low <= 4'd1 && row_high >= 4'd1;
 
   // position span and row reads

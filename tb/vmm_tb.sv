@@ -79,21 +79,30 @@ module vmm_tb;
   logic [8:0] scan_in;
   logic [8:0] scan_out;
 
+  // the ports are driven from copies that module code writes, because Verilator does not always
+  // re-evaluate the logic behind an input that a class method writes
+  logic port_issue_valid;
+  logic [31:0] port_issue_op;
+  logic port_opnd_valid;
+  logic [511:0] port_opnd_data;
+  logic port_wb_ready;
+  logic [7:0] port_ring_in;
+
   vmm dut (
     .clk(clk),
     .rst_n(rst_n),
-    .issue_valid(issue_valid),
+    .issue_valid(port_issue_valid),
     .issue_ready(issue_ready),
-    .issue_op(issue_op),
-    .opnd_valid(opnd_valid),
+    .issue_op(port_issue_op),
+    .opnd_valid(port_opnd_valid),
     .opnd_ready(opnd_ready),
-    .opnd_data(opnd_data),
+    .opnd_data(port_opnd_data),
     .wb_valid(wb_valid),
-    .wb_ready(wb_ready),
+    .wb_ready(port_wb_ready),
     .wb_data(wb_data),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .ring_in(ring_in),
+    .ring_in(port_ring_in),
     .ring_out(ring_out),
     .scan_en(scan_en),
     .scan_in(scan_in),
@@ -2043,9 +2052,23 @@ module vmm_tb;
 
   always @(posedge clk) rst_at_edge = rst_n;
 
+  always @(negedge clk) begin
+    port_issue_valid = issue_valid;
+    port_issue_op = issue_op;
+    port_opnd_valid = opnd_valid;
+    port_opnd_data = opnd_data;
+    port_wb_ready = wb_ready;
+  end
+
+
   always @(posedge clk) begin
     #(skew_ns);
     bench.step();
+    port_issue_valid = issue_valid;
+    port_issue_op = issue_op;
+    port_opnd_valid = opnd_valid;
+    port_opnd_data = opnd_data;
+    port_wb_ready = wb_ready;
     tick = !tick;
   end
 
@@ -2054,6 +2077,7 @@ module vmm_tb;
   // toggles rather than named events: a named event once fired wakes a later wait at once in this simulator
   always @(negedge ring_clk) begin
     bench.ring_step();
+    port_ring_in = ring_in;
     ring_tick = !ring_tick;
     if (ring_in == RING_UPDATE && ring_rst_n) ring_update_driven = !ring_update_driven;
   end

@@ -82,7 +82,8 @@ for case in abandoned resumed; do
     diff "expected_$case.txt" "trace_$case.cmp" | head -10 || true
     failed=1
   else
-    echo "$case passes: $(grep -c . "trace_$case.cmp") trace lines equal, $(grep -o '[0-9]* rows checked' "run_$case.log")"
+    rows=$(grep -o '[0-9]* rows checked' "run_$case.log")
+    echo "$case passes: $(grep -c . "trace_$case.cmp") trace lines equal, $rows"
   fi
 done
 
