@@ -254,29 +254,29 @@ The top's utilization counts all its instances, that is cells, taps, SRAMs and t
      - value
      - run
    * - cells after synthesis
-     - 19,236, of which 17,281 logic, 1,954 buffers and 1 tie, with 5,202 flip-flops and 48 clock gates
-     - vmm-synth 50272cc6
+     - 19,108, of which 17,146 logic, 1,961 buffers and 1 tie, with 5,210 flip-flops and 47 clock gates
+     - vmm-synth 042c07e6
    * - cell area with scan flip-flops
-     - 3,284.7 um2
-     - vmm-floorplan 84284876
+     - 3,277.1 um2
+     - vmm-floorplan 0cbcb501
    * - SRAMs and tiles
      - 39,247.6 um2
-     - vmm-floorplan 84284876
+     - vmm-floorplan 0cbcb501
    * - taps
      - 329.6 um2
-     - vmm-floorplan 84284876
+     - vmm-floorplan 0cbcb501
    * - core
      - 469.638 um by 175.500 um
-     - vmm-floorplan 84284876
+     - vmm-floorplan 0cbcb501
    * - die
      - 473.958 um by 179.820 um
-     - vmm-floorplan 84284876
+     - vmm-floorplan 0cbcb501
    * - utilization at sizing
-     - 52.00%
-     - vmm-floorplan 84284876
+     - 51.99%
+     - vmm-floorplan 0cbcb501
    * - utilization after placement
-     - 52.29%
-     - vmm-place 591f2ebd
+     - 52.27%
+     - vmm-place 0c1dcd95
 
 Tiles, channels and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +325,7 @@ Pins
 Placement
 ~~~~~~~~~
 
-The top is placed with its tiles and SRAMs fixed. After detailed placement its worst slack at SS is 86.4 ps with no negative slack, with ideal clocks and the tiles' views from before their clock tree (vmm-place 591f2ebd). The sequencer and the broadcast gather in the middle of the south strip, as planned.
+The top is placed with its tiles and SRAMs fixed. After detailed placement its worst slack at SS is 104.9 ps with no negative slack, with ideal clocks and the tiles' views from before their clock tree (vmm-place 0c1dcd95). The sequencer and the broadcast gather in the middle of the south strip, as planned.
 
 Power grid
 ~~~~~~~~~~

@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the flow, named by its make target and the first eight digits of its stage stamp. Slack is setup slack at SS with ideal clocks. Hold, overflow and DRC are given only once a stage measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lane-place 6c0c45ff
+     - b1fea0b
+     - detailed placement
+     - +37.6 ps
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 2,242.7 um2 of cells in a 45.846 by 91.692 um die, 56.35%
+     - lane_first_placement.rst
+   * - vmm-place 591f2ebd
+     - working copy before 72e26b7
+     - detailed placement
+     - +86.4 ps
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 52.29% of all instances
+     - vmm_first_placement.rst
+   * - vmm-place 0c1dcd95
+     - 76517dd
+     - detailed placement
+     - +104.9 ps
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 3,277.1 um2 of cells, 52.27% of all instances in a 473.958 by 179.820 um die
+     - vmm_first_placement.rst
+   * - CI rehearsal
+     - baf9eab
+     - mutants of vmm
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_on_yosys_rtl.rst
+   * - CI rehearsal
+     - 76517dd
+     - make ci passed in 13 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_on_yosys_rtl.rst
+   * - testbench
+     - 12bf52c to 72e26b7
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - resumed_pass_timing.rst

@@ -4,22 +4,22 @@ Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vec
 
 <img src="runs/vmm_place.png" width="640" alt="top level after detailed placement: eight lane tiles, the SRAM row along the south edge and the sequencer between them">
 
-The design is not signed off. Both levels are placed at the 1.111 ns clock with no negative slack at the slow corner. Scan stitching, clock trees, routing, GDS and a whole sign-off run are the next work.
+The design is not signed off. Both levels are placed at the 1.111 ns clock with no negative slack at the slow corner, the testbench passes on the RTL with mutants within their bars at both levels, and CI covers the lock, design, testbench and mutant checks, the unit tests and the flow through placement. Scan stitching, clock trees, routing, GDS and a whole sign-off run are the next work. Open items stand in signoff/pending, and the lane's SLVT share is over its limit.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run (`signoff run --only bench`) | see runs/runs.rst |
-| multiplier digit width | 26 to 52 bits | 52 | lane-synth | see runs/runs.rst |
-| lane cells (estimate 26,000) | 52,000 planned, 1.5x at synthesis | 17,779 | lane-synth | see runs/runs.rst |
-| top cells of its own (estimate 16,000) | 32,000 planned, 1.5x at synthesis | 19,236 | vmm-synth | see runs/runs.rst |
-| lane placed setup slack at SS, ideal clocks | >= 0 (5% of the period at this stage) | +37.6 ps | lane-place | see runs/runs.rst |
-| top placed setup slack at SS, ideal clocks | >= 0 | +86.4 ps | vmm-place | see runs/runs.rst |
-| lane utilization, aspect | 58%, 1:2 | 58.06% at sizing, 56.35% placed, 45.846 x 91.692 um | lane-floorplan, lane-place | see runs/runs.rst |
-| top utilization (all instances over core) | 52% | 52.00% at sizing, 52.29% placed | vmm-floorplan, vmm-place | see runs/runs.rst |
-| channels between tiles | at most 12 um | 11.610 um | vmm-floorplan | see runs/runs.rst |
-| SLVT share per level | at most 35% | lane 39.8% (open) | lane-synth | see runs/runs.rst |
+| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run, CI rehearsal | 76517dd |
+| multiplier digit width | 26 to 52 bits | 52 | lane-synth | b1fea0b |
+| lane cells (estimate 26,000) | 52,000 planned, 1.5x at synthesis | 17,779 | lane-synth | b1fea0b |
+| top cells of its own (estimate 16,000) | 32,000 planned, 1.5x at synthesis | 19,108 | vmm-synth 042c07e6 | 76517dd |
+| lane placed setup slack at SS, ideal clocks | >= 0 (5% of the period at this stage) | +37.6 ps | lane-place 6c0c45ff | b1fea0b |
+| top placed setup slack at SS, ideal clocks | >= 0 | +104.9 ps | vmm-place 0c1dcd95 | 76517dd |
+| lane utilization, aspect | 58%, 1:2 | 58.06% at sizing, 56.35% placed, 45.846 x 91.692 um | lane-floorplan 574ddd9a, lane-place 6c0c45ff | b1fea0b |
+| top utilization (all instances over core) | 52% | 51.99% at sizing, 52.27% placed | vmm-floorplan 0cbcb501, vmm-place 0c1dcd95 | 76517dd |
+| channels between tiles | at most 12 um | 11.610 um | vmm-floorplan 0cbcb501 | 76517dd |
+| SLVT share per level | at most 35% | lane 39.8% (open) | lane-synth | b1fea0b |
 | insertion delay, tile and block | 350 ps, 595 ps | not measured (no clock tree yet) | | |
 | static IR drop | 0.5% tile, 1.5% top | not measured | | |
 | setup and hold in every mode at SS and FF | >= 0 | not measured (no routed database) | | |
