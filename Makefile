@@ -18,9 +18,10 @@ VMM_RTL := $(call rtl_files,design.json)
 COMMON := flow/common/platform.tcl flow/common/openroad.tcl flow/common/slice.tcl
 LANE_SDC := constraints/lane_common.sdc constraints/lane_func.sdc constraints/lane_shift.sdc
 LANE_SETUP := flow/lane/setup.tcl flow/lane/slice_map.tsv
+LANE_LAYOUT := $(COMMON) flow/common/corners.tcl flow/common/scan.tcl $(LANE_SETUP) $(LANE_SDC)
 VMM_SDC := constraints/vmm_common.sdc constraints/vmm_func.sdc constraints/vmm_shift.sdc
 
-.PHONY: tools lane-synth lane-floorplan lane-place lane-check lane-abstract
+.PHONY: tools lane-synth lane-floorplan lane-place lane-check lane-scan lane-cts lane-route lane-flush lane-abstract
 .PHONY: vmm-synth vmm-floorplan vmm-place
 .PHONY: ci-flow check-floorplan ci
 
@@ -64,6 +65,34 @@ lane-check: lane-place
 	    env BLOCK=lane DB=build/lane/place.odb SDC=constraints/lane_$$mode.sdc $(OPENROAD) flow/common/check.tcl; \
 	done
 
+lane-scan: lane-place
+	@$(STAGE) lane scan "build/lane/place.odb $(LANE_LAYOUT) flow/lane/scan.tcl" \
+	  "build/lane/scan.odb build/lane/scan_chain.txt build/lane/scan_timing.txt" \
+	  env OUT=build/lane $(OPENROAD) flow/lane/scan.tcl
+	@head -3 build/lane/scan_chain.txt
+	@cat build/lane/scan_timing.txt
+
+lane-cts: lane-scan
+	@$(STAGE) lane cts "build/lane/scan.odb build/lane/scan_chain.txt $(LANE_LAYOUT) flow/lane/cts.tcl" \
+	  "build/lane/cts.odb build/lane/cts_timing.txt" \
+	  env OUT=build/lane $(OPENROAD) flow/lane/cts.tcl
+	@cat build/lane/cts_timing.txt
+
+lane-route: lane-cts
+	@$(STAGE) lane route "build/lane/cts.odb build/lane/scan_chain.txt $(LANE_LAYOUT) flow/lane/route.tcl" \
+	  "build/lane/final.odb build/lane/final.def build/lane/final.spef build/lane/route_timing.txt" \
+	  env OUT=build/lane $(OPENROAD) flow/lane/route.tcl
+	@$(STAGE) lane gds "build/lane/final.def flow/common/gds.sh" build/lane/final.gds \
+	  env DESIGN=vmm_lane DEF=build/lane/final.def GDS=build/lane/final.gds flow/common/gds.sh
+	@$(STAGE) lane route_picture "build/lane/final.odb flow/common/picture.tcl" build/lane/route.png \
+	  env DB=build/lane/final.odb PICTURE=build/lane/route.png $(GUI) flow/common/picture.tcl < /dev/null
+	@cp build/lane/route.png runs/lane_route.png
+	@grep -h "GRT-0096\|^Total  " build/lane/route.log
+	@cat build/lane/route_timing.txt
+
+lane-flush: lane-route
+	@bash tests/scan/run.sh
+
 # top
 
 vmm-synth: tools
@@ -72,11 +101,11 @@ vmm-synth: tools
 	  env BLOCK=vmm OUT=build/vmm RTL="$(VMM_RTL)" MACROS=fakeram_256x64 BLACKBOXES=vmm_lane yosys -c flow/common/synth.tcl
 	@cat build/vmm/cells.txt
 
-lane-abstract: lane-place
+lane-abstract: lane-route
 	@for corner in slow typical fast; do \
 	  views=build/lane/vmm_lane_$$corner.lib; \
 	  if [[ $$corner == slow ]]; then views+=" build/lane/vmm_lane.lef"; fi; \
-	  $(STAGE) lane abstract_$$corner "build/lane/place.odb $(COMMON) $(LANE_SETUP) flow/lane/abstract.tcl" "$$views" \
+	  $(STAGE) lane abstract_$$corner "build/lane/final.odb build/lane/final.spef $(COMMON) $(LANE_SETUP) flow/lane/abstract.tcl" "$$views" \
 	    env OUT=build/lane CORNER=$$corner $(OPENROAD) flow/lane/abstract.tcl; \
 	done
 
@@ -121,3 +150,5 @@ ci: tools
 	step $(MAKE) --no-print-directory vmm-synth lane-abstract; \
 	step signoff run signoff/vmm.toml --early build/vmm/synth.v; \
 	step $(MAKE) --no-print-directory check-floorplan
+
+include flow/vmm/route.mk

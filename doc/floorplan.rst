@@ -239,6 +239,90 @@ The table gives the worst slack at SS of the paths that end in each stage's regi
 
 The tile's worst slack was 60.1 ps with only the slice registers placed, 42.6 ps after global placement, 36.9 ps after repair and 37.6 ps after detailed placement, always on chain_out. The clock tree is not built yet, so these figures leave out insertion delay and skew.
 
+Lane layout
+-----------
+
+After detailed placement the tile is stitched for scan, given its clock tree, repaired at both corners and routed. Each stage reads the database of the one before and writes its own, and the figures below are at SS for setup and at FF for hold, with 5% derates and the clock uncertainty.
+
+Scan chain
+~~~~~~~~~~
+
+The 817 scan flip-flops form one chain from scan_in to scan_out, stitched by placement after detailed placement: up the east half of the tile, which holds the scan pins, row by row in alternating directions, then down the west half. SDFH has QN only, and in shift its next QN is the complement of SI, so each flip-flop inverts: the k-th flip-flop from scan_in shows scan_in inverted k times, and scan_out gives scan_in 817 edges later, inverted. The stage lists the chain in order with each flip-flop's parity, and every later stage traces the wired chain through buffers and inverters and stops if it differs from that list. The clock gates' test enables stay on scan_en.
+
+scan_in gets an input buffer, the output buffer of scan_out takes the last flip-flop in place of the placeholder tie, and scan_en, which buffer_ports leaves out because case analysis holds it, gets a buffer and a tree of 11 more from repair_design. The extra load on each flip-flop's QN took the worst slack from 37.6 ps to 20.9 ps (lane-scan a4e0acfe).
+
+lane-flush shifts 1,117 random bits through the routed netlist in Icarus, with cell models from the slow Liberty and the project's clock gate model, and checks the last 300 at scan_out against the list's length and parity. It passes on the routed tile, and fails when the list's parity is flipped.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from BUFx12 and BUFx12f in LVT, with the clock wires estimated as M5 (19 ohm/um against the platform's 51), and has 99 buffers. The SDC is then read again with the tree marked as built, so that the port budgets count from the registers' mean clock arrival. Timing repair runs with both Liberty sets loaded and with scan_en free and the shift mode's 0 ps minimum at scan_in, so that the shift paths, which func's case analysis hides, get hold repair too: it resized 5 cells to a faster Vt for setup and added 114 hold buffers, with 10 ps of margin on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - insertion delay at SS
+     - skew at SS
+     - insertion delay at FF
+     - skew at FF
+     - run
+   * - clock tree, placement parasitics
+     - 197 to 246 ps
+     - 49 ps
+     - 110 to 139 ps
+     - 29 ps
+     - lane-cts 0d00db2b
+   * - routed, extracted
+     - 186 to 239 ps
+     - 53 ps
+     - 105 to 135 ps
+     - 30 ps
+     - lane-route 3d380505
+
+Insertion delay runs from the clk pin to the flip-flops' clock pins, early to late with the derates, and stays under the 350 ps that the specification allows a tile.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and the clock on M4 to M6, with the platform's 0.25 adjustment on each layer. Global routing has no overflow, and fill (FILLER and DECAP cells of all three flavours) goes in before detailed routing so that the router sees it. Detailed routing on four threads ends with no violation after eight passes. The kit has no antenna rules. The GDS merges the three flavours' cell GDS into the streamed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup slack
+     - worst hold slack
+     - cell area, utilization
+     - run
+   * - detailed placement, ideal clocks
+     - 37.6 ps
+     - not timed
+     - 2,200 um2, 56%
+     - lane-place 6c0c45ff
+   * - scan chain, ideal clocks
+     - 20.9 ps
+     - 15.1 ps
+     - 2,205 um2, 56%
+     - lane-scan a4e0acfe
+   * - clock tree and repair
+     - 10.4 ps
+     - 9.4 ps
+     - 2,239 um2, 57%
+     - lane-cts 0d00db2b
+   * - global routing
+     - 7.2 ps
+     - 9.6 ps
+     - 2,239 um2, 57%
+     - lane-route 3d380505
+   * - detailed routing, extracted
+     - 2.5 ps
+     - 8.0 ps
+     - 2,239 um2, 57%
+     - lane-route 3d380505
+
+No stage has negative slack. The worst setup path after routing is still the chain register to chain_out.
+
 Top level
 ---------
 
@@ -379,4 +463,4 @@ The top's port budgets are those of the interface (Ports): 610 ps on issue_valid
 
 The transfer register holds still while the request is open, and the clk side takes it only after the request has passed two flip-flops, so one clk period bounds both the request and the data.
 
-Insertion delay is at most 350 ps inside a tile and 595 ps from the top's clk pin. The tiles' timing views are written from the placed tile at the slow, typical and fast corners, one corner to a session, with a bare clock and no driving cell. Until the tile has its clock tree, these views carry the unbuffered gated clock nets and serve the top's floorplan and placement only.
+Insertion delay is at most 350 ps inside a tile and 595 ps from the top's clk pin. The tiles' timing views are written from the routed tile, with its extracted parasitics and its clock tree propagated, at the slow, typical and fast corners, one corner to a session, with a bare clock and no driving cell (lane-abstract 8c84f297). Clock to chain_out[0] is then 319 ps at the slow corner and 176 ps at the fast one, the tile's own insertion delay included.

@@ -4,7 +4,7 @@ set out $::env(OUT)
 set corner $::env(CORNER)
 set_thread_count $threads
 
-read_db $out/place.odb
+read_db $out/final.odb
 suppress_message STA 1212
 foreach lib [liberty_files [dict get {slow SS typical TT fast FF} $corner] $vts] {
   read_liberty $lib
@@ -13,8 +13,9 @@ source $platform_dir/setRC.tcl
 
 # bare clock and func case: the top adds its own drivers and derates, so the view carries neither
 create_clock -name clk -period $clock_period [get_ports clk]
+set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
+read_spef $out/final.spef
 
 write_timing_model -library_name vmm_lane_$corner -cell_name vmm_lane $out/vmm_lane_$corner.lib
 if {$corner eq "slow"} {

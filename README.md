@@ -34,9 +34,9 @@ Figures are copied from the run records in runs/. A figure with no run has not b
 | rtl/ | SystemVerilog, one module per file |
 | model/ | reference model, bit-exact at the limb level, with the cycle-by-cycle schedule |
 | tb/ | self-checking top-level testbench |
-| tests/ | model tests, lane, ring and sequencer unit tests, the four-state reset check, simulation models |
+| tests/ | model tests, lane, ring and sequencer unit tests, the four-state reset check, the lane's scan flush, simulation models |
 | constraints/ | SDC per level and mode |
-| flow/ | the Tcl flow, per level: setup, floorplan, pins, power grid, slice placement, placement |
+| flow/ | the Tcl flow, per level: setup, floorplan, pins, power grid, slice placement, placement; for the lane also scan stitching, clock tree, routing and GDS |
 | signoff/ | sign-off configuration per level and the locked limits |
 | runs/ | run table, run records and layout pictures |
 
@@ -50,12 +50,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks the lock, the design and the testbench of both levels with `signoff run --only`, runs the model and unit tests, takes the lane through placement and checks its constraints, runs `signoff run --early` on both levels and checks the floorplans.
+It checks the lock, the design and the testbench of both levels with `signoff run --only`, runs the model and unit tests, takes the lane through placement and checks its constraints, runs `signoff run --early` on both levels, routes the lane for its timing views and checks the floorplans.
 
 Other targets:
 
     make lane-synth lane-floorplan lane-place
+    make lane-scan lane-cts lane-route lane-flush
     make lane-abstract vmm-synth vmm-floorplan vmm-place
     make check-floorplan
 
-Each stage writes its database under build/ and is redone only when the content of its inputs changes. build/ may be a link to a cache folder.
+Each stage writes its database under build/ and is redone only when the content of its inputs changes. lane-route ends in build/lane/final.odb and final.gds, and lane-abstract writes the lane's views from that routed tile. build/ may be a link to a cache folder.
