@@ -26,6 +26,16 @@ Each row is one run of the flow, named by its make target and the first eight di
      - not routed
      - 2,242.7 um2 of cells in a 45.846 by 91.692 um die, 56.35%
      - lane_first_placement.rst
+   * - lane-route 3d380505
+     - c322186
+     - GDS, whole sign-off run (FAIL: coverage, record)
+     - +3.7 ps
+     - 0
+     - +8.0 ps at FF
+     - 0
+     - 0
+     - 2,214.5 um2, 57.34%
+     - lane_route_signoff.rst
    * - vmm-place 591f2ebd
      - working copy before 72e26b7
      - detailed placement
