@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that must show the fix. Rows 11 to 13 come from a second reading of the plan and the requirements.
+The architecture was reviewed before design work against the requirements alone, by working concrete cases through it. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that must show the fix. Rows 11 to 13 come from a second reading of the architecture and the requirements, and row 14 from the four-state reset simulation.
 
 .. list-table::
    :header-rows: 1

@@ -31,4 +31,4 @@ The worst path is the chain register to chain_out, which the lane budget holds t
 Open items from this run
 ------------------------
 
-ABC placed 39.8% of the cells in SLVT (7,083 of 17,779), over the 35% allowed. A run with LVT and RVT only missed by 19.2 ps at placement, so the plan is a swap from SLVT to LVT by slack once the clock tree is built. Hold was not analysed, and there is no clock tree, global route or detailed route yet.
+ABC placed 39.8% of the cells in SLVT (7,083 of 17,779), over the 35% allowed. A run with LVT and RVT only missed by 19.2 ps at placement, so the intended fix is a swap from SLVT to LVT by slack once the clock tree is built. Hold was not analysed, and there is no clock tree, global route or detailed route yet.

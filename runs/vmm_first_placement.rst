@@ -17,4 +17,4 @@ Worst setup slack at SS with ideal clocks::
 
 The floorplan check passed: utilization 52.27% of all instances, channels 11.610 um, 550 pins on the south edge, 514 on the north and 37 on the west.
 
-The picture (vmm_place.png) shows the sequencer and broadcast gathered in the middle of the south strip and the write-back register along the north edge. The SRAM address and data registers, which the plan puts beside each macro, were pulled towards the middle as well, and the read data reached the lane pins at up to 321 ps in an earlier placement against a lane budget of 290 ps (vmm-place 591f2ebd, an uncommitted state of the sequencer). Timing across the tile boundary is not meaningful until the lane's views are written after its clock tree, because the views carry the unbuffered gated clock nets. No clock tree, routing or hold analysis was run.
+The picture (vmm_place.png) shows the sequencer and broadcast gathered in the middle of the south strip and the write-back register along the north edge. The SRAM address and data registers, which the floorplan puts beside each macro, were pulled towards the middle as well, and the read data reached the lane pins at up to 321 ps in an earlier placement against a lane budget of 290 ps (vmm-place 591f2ebd, an uncommitted state of the sequencer). Timing across the tile boundary is not meaningful until the lane's views are written after its clock tree, because the views carry the unbuffered gated clock nets. No clock tree, routing or hold analysis was run.
