@@ -749,8 +749,12 @@ module vmm_sequencer
       ITEM_LOAD: begin
         successor = step_item(ITEM_LOAD_COPY, 4'd0, 1'b1);
       end
-      ITEM_SAVE, ITEM_RESTORE: begin
+      ITEM_SAVE: begin
         successor = step_item(item.kind, item.index + 4'd1, item.index == 4'd8);
+      end
+      // two idle slots after the last read, so that its data is in the row buffers before the next op's first slot
+      ITEM_RESTORE: begin
+        successor = step_item(item.kind, item.index + 4'd1, item.index == 4'd10);
       end
       ITEM_NORM: begin
         successor = step_item(ITEM_NORM, item.index + 4'd1, item.index == 4'd1);
@@ -1109,8 +1113,8 @@ module vmm_sequencer
         end
         ITEM_RESTORE: begin
           slot_op <= (current.index >= 4'd1 && current.index <= 4'd5) ? OP_RESTORE : OP_NONE;
-          slot_access <= (current.index == 4'd0) ? 8'h01 : 8'hff;
-          slot_row_restore <= current.index >= 4'd6;
+          slot_access <= (current.index == 4'd0) ? 8'h01 : (current.index <= 4'd9) ? 8'hff : 8'h00;
+          slot_row_restore <= current.index >= 4'd6 && current.index <= 4'd9;
         end
         ITEM_NORM: begin
           slot_op <= (current.index == 4'd0) ? OP_NORM_SPLIT : (current.index == 4'd2) ? OP_NORM_ADD : OP_NONE;

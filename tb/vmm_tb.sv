@@ -86,7 +86,6 @@ module vmm_tb;
   logic port_opnd_valid;
   logic [511:0] port_opnd_data;
   logic port_wb_ready;
-  logic [7:0] port_ring_in;
 
   vmm dut (
     .clk(clk),
@@ -102,7 +101,7 @@ module vmm_tb;
     .wb_data(wb_data),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .ring_in(port_ring_in),
+    .ring_in(ring_in),
     .ring_out(ring_out),
     .scan_en(scan_en),
     .scan_in(scan_in),
@@ -1268,11 +1267,183 @@ module vmm_tb;
         drain("switch");
       end
 
+      // k = 23: a restore followed at once by a pass whose first slot writes a result row
+      work[0] = new_mul(0, 23);
+      work[1] = new_mul(1, 23);
+      done = '{0, 0, 0};
+      for (int i = 0; i < 2; i++) push_operands(work[i]);
+      drain("switch operands");
+      while (done[0] < passes(23) || done[1] < passes(23)) begin
+        for (int i = 0; i < 2; i++)
+          if (done[i] < passes(23)) begin
+            switch_pass(work[i], done[i]);
+            done[i]++;
+          end
+        drain("switch");
+      end
+
       again = work[0];
       again.ctx = 3;
       multiply(again);
       drain("uninterrupted");
       check_pass_timing("switch");
+    endtask
+
+    // lane state at the start of window w of a multiplication begun by a first pass: in window W lane j
+    // accumulates the products of its class in column W - j and the copy product, then resolves with the
+    // chain digit from the west; digits[0:1] are the quotient row buffers, digits[2:3] the result row buffers
+    function void lane_state(mul_t x, int w, output value_t acc[8], output word_t chain[8],
+                             output limb_t digits[4][8], output num_t made);
+      limb_t al[0:79];
+      limb_t bl[0:79];
+      limb_t ml[0:79];
+      limb_t q[0:79];
+      logic [127:0] total[8];
+
+      for (int i = 0; i < 80; i++) begin
+        al[i] = i < x.k ? x.a[52*i +: 52] : '0;
+        bl[i] = i < x.k ? x.b[52*i +: 52] : '0;
+        ml[i] = i < x.k ? x.m[52*i +: 52] : '0;
+        q[i] = '0;
+      end
+      for (int j = 0; j < 8; j++) begin
+        acc[j] = '0;
+        chain[j] = '0;
+        for (int b = 0; b < 4; b++) digits[b][j] = '0;
+      end
+      made = '0;
+
+      for (int window = 7; window < w; window++) begin
+        int column = window - 7;
+
+        for (int j = 0; j < 8; j++) begin
+          total[j] = 128'(acc[j]) + 128'(j == 0 ? 64'd0 : chain[j - 1]);
+          for (int i = 7 - j; i < x.k; i += 8) begin
+            int y = window - j - i;
+            if (y >= 0 && y < x.k) begin
+              total[j] += 128'(al[i]) * 128'(bl[y]);
+              if (i >= 8) total[j] += 128'(ml[i]) * 128'(q[y]);
+            end
+          end
+          if (j >= 1 && 8 - j < x.k && window - 8 >= 0 && window - 8 < x.k)
+            total[j] += 128'(ml[8 - j]) * 128'(q[window - 8]);
+        end
+
+        for (int j = 0; j < 8; j++) begin
+          value_t v = value_t'(total[j]);
+          chain[j] = word_t'(v[51:0]);
+          acc[j] = value_t'(v[115:52]);
+          if (j == 7 && column < x.k) acc[j] += value_t'(v[51:0]);
+        end
+
+        if (column < x.k) begin
+          q[column] = chain[7][51:0];
+          digits[(column / 8) % 2][(5 * (column % 8) + 2 * (column / 8) + 1) % 8] = chain[7][51:0];
+        end else begin
+          int i = column - x.k;
+          if (i < x.k) made[52*i +: 52] = chain[7][51:0];
+          digits[2 + (i / 8) % 2][7 - i % 8] = chain[7][51:0];
+        end
+      end
+    endfunction
+
+    function void lane_rows(int w, value_t acc[8], word_t chain[8], limb_t digits[4][8], ref row_t rows[10]);
+      for (int r = 0; r < 10; r++) rows[r] = random_row();
+      for (int j = 0; j < 8; j++) begin
+        int s = 7 - j;
+        rows[0][64*s +: 64] = acc[j][63:0];
+        rows[1][64*s +: 64] = {12'h0, acc[j][115:64]};
+        rows[2][64*s +: 64] = '0;
+        rows[3][64*s +: 64] = '0;
+        rows[4][64*s +: 64] = chain[j];
+        for (int b = 0; b < 4; b++) rows[5 + b][64*s +: 64] = {12'h0, digits[b][j]};
+      end
+      rows[9][64*7 +: 64] = word_t'(w);
+    endfunction
+
+    // the rest of a multiplication from a state stored here: RESTORE and passes from window w
+    task resume(mul_t x, int w, bit read_between);
+      value_t acc[8];
+      word_t chain[8];
+      limb_t digits[4][8];
+      num_t made;
+      row_t rows[10];
+      int length[20];
+      int count = (2 * x.k + 6 - w) / 8 + 1;
+
+      lane_state(x, 2 * x.k + 7, acc, chain, digits, made);
+      for (int i = 0; i < x.k; i++)
+        if (made[52*i +: 52] != x.t[52*i +: 52]) fatal("bench arithmetic: the lane state model misses the product");
+      lane_state(x, w, acc, chain, digits, made);
+      lane_rows(w, acc, chain, digits, rows);
+
+      push_operands(x);
+      for (int r = 0; r < 10; r++) push_load(x.ctx, AREA_SAVE, r, rows[r]);
+      drain("resume setup");
+      clear_take_log();
+      push_op(op_ctx(OP_RESTORE, x.ctx));
+      if (read_between) push_read(x.ctx, AREA_SAVE, 9);
+      for (int p = 0; p < count; p++) push_op(op_mul(x.ctx, 1'b0, x.k));
+
+      // rows due in window w or later are written by these passes
+      forget_area(x.ctx, AREA_R);
+      for (int t = 0; 8 * t <= x.k - 1; t++)
+        if (x.k + 8 * t + 16 >= w)
+          for (int s = 0; s < 8; s++) begin
+            int i = 8 * t + s;
+            shadow[x.ctx][AREA_R][t][s] = i < x.k ? {12'h0, x.t[52*i +: 52]} : '0;
+            known[x.ctx][AREA_R][t][s] = i < x.k ? '1 : '0;
+          end
+      push_result_reads(x.ctx);
+      drain("resumed multiplication");
+
+      pass_lengths(x.k, w, length);
+      for (int p = 0; p < count; p++) begin
+        int i = p + 1 + int'(read_between);
+        if (!taken_waited[i + 1] || taken_cycles[i + 1] - taken_cycles[i] != length[p])
+          error($sformatf("pass %0d resumed from window %0d with k = %0d ran %0d cycles, the schedule has %0d slots",
+                          p, w, x.k, taken_cycles[i + 1] - taken_cycles[i], length[p]));
+      end
+    endtask
+
+    // passes that end in a copy slot, then at once SAVE or NORM
+    task pass_then(int ctx, int done, bit norm);
+      mul_t x = new_mul(ctx, 41);
+      value_t acc[8];
+      word_t chain[8];
+      limb_t digits[4][8];
+      num_t made;
+      value_t expected[8];
+      row_t got[10];
+      int window = 7 + 8 * done;
+
+      push_operands(x);
+      for (int p = 0; p < done; p++) push_pass(x, p);
+      if (norm) push_op(op_norm());
+      push_save(ctx, window);
+      read_save_rows(ctx, got);
+
+      lane_state(x, window, acc, chain, digits, made);
+      for (int j = 0; j < 8; j++) begin
+        expected[j] = norm ? value_t'(acc[j][51:0]) + value_t'(acc[(j + 7) % 8][115:52]) : acc[j];
+        if (norm) chain[j] = '0;
+      end
+      for (int j = 0; j < 8; j++) begin
+        int s = 7 - j;
+        value_t total = {got[1][64*s +: 52], got[0][64*s +: 64]} + {got[3][64*s +: 52], got[2][64*s +: 64]};
+        if (total != expected[j])
+          error($sformatf("%0d passes%s, lane %0d: sum + carry %029h, expected %029h", done, norm ? " and NORM" : "",
+                          j, total, expected[j]));
+        if (got[4][64*s +: 64] != chain[j])
+          error($sformatf("%0d passes%s, lane %0d: chain %016h, expected %016h", done, norm ? " and NORM" : "", j,
+                          got[4][64*s +: 64], chain[j]));
+        for (int b = 0; b < 4; b++)
+          if (got[5 + b][64*s +: 64] != {12'h0, digits[b][j]})
+            error($sformatf("%0d passes, lane %0d: save word %0d %016h, expected %016h", done, j, 5 + b,
+                            got[5 + b][64*s +: 64], {12'h0, digits[b][j]}));
+      end
+      if (got[9][64*7 +: 8] != 8'(window))
+        error($sformatf("%0d passes: window counter %0d, expected %0d", done, got[9][64*7 +: 8], window));
     endtask
 
     // NORM on lane values set through SAVE and RESTORE
@@ -1385,6 +1556,15 @@ module vmm_tb;
             error($sformatf("round %0d: save word 9 of lane %0d changed to %016h, expected %016h", round, 7 - s,
                             got[9][64*s +: 64], shadow[other][AREA_SAVE][9][s]));
       end
+
+      // the lane pipeline drained by the op after a pass
+      for (int i = 0; i < 4; i++) pass_then(i, i < 2 ? 1 : 3, i % 2 == 1);
+
+      // passes from a restored window: before window 7, after window 7, the last window with a result row due
+      resume(new_mul(1, 41), 6, 1'b0);
+      resume(new_mul(2, 41), 8, 1'b0);
+      resume(new_mul(3, 18), 42, 1'b1);
+      resume(new_mul(0, 18), 42, 1'b0);
     endtask
 
     // ports: back-pressure, every area and row, operand timing
@@ -2077,7 +2257,6 @@ module vmm_tb;
   // toggles rather than named events: a named event once fired wakes a later wait at once in this simulator
   always @(negedge ring_clk) begin
     bench.ring_step();
-    port_ring_in = ring_in;
     ring_tick = !ring_tick;
     if (ring_in == RING_UPDATE && ring_rst_n) ring_update_driven = !ring_update_driven;
   end
