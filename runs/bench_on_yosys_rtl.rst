@@ -30,4 +30,18 @@ The testbench now drives every handshake and data input from module-level copies
      - could not start
      - passed, 4 survivors (bars 26 of 30 and 14 of 20)
 
-The survivors after the fix are a power-saving flag in the lane (tree_dirty), two conditions of the sequencer's window lookahead that no run reaches in a distinguishable way, and an arm of the sequencer's resume selection that the runs never take. Each needs a better test, and they are listed for that.
+The survivors after the fix were a power-saving flag in the lane (tree_dirty), two conditions of the sequencer's window lookahead and an arm of its resume selection, and three more in the lane at the lane level. The testbench was then extended with a model of the lane values at any window, checks of the SAVE words and of NORM right after a pass, and passes resumed from restored windows 6, 8 and 42 (commit e7edf7e). With that, the top level has no survivor (30 of 30 and 20 of 20), and the lane level has three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no port shows it
+   * - vmm_lane.sv, '!rst' stuck at 1 in 'bcast_mac && !rst'
+     - the lane's reset is a registered copy of the top's, and the same reset clears the register that drives bcast_mac, so bcast_mac is 0 whenever the lane sees its reset
+   * - vmm_lane.sv, operand_enable stuck at 1
+     - with the gate closed the local limb is zero in both versions, so only the broadcast limb differs and it is multiplied by zero; the pair it leaves has value zero and is cleared at the next window end
+   * - vmm_lane.sv, flush stuck at 0 as the condition of the tree flags
+     - every flush (a reset of at least 4 cycles, or a clear at least 5 slots after the last product) finds the tree register already holding a pair of value zero; only a power-up state with a nonzero tree register and clear flags differs, which no run reaches without looking inside the design
+
+These three change the clock-gate activity or unreachable states only. They are listed here rather than hidden, and stay within the bars.
