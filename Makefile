@@ -101,12 +101,18 @@ vmm-synth: tools
 	  env BLOCK=vmm OUT=build/vmm RTL="$(VMM_RTL)" MACROS=fakeram_256x64 BLACKBOXES=vmm_lane yosys -c flow/common/synth.tcl
 	@cat build/vmm/cells.txt
 
-lane-abstract: lane-route
+# the top's views of the lane come from the routed tile, or with LANE_VIEWS=place from the placed one,
+# which serves the top's floorplan and placement checks in CI
+LANE_VIEWS ?= route
+LANE_VIEW_INPUTS_route := build/lane/final.odb build/lane/final.spef
+LANE_VIEW_INPUTS_place := build/lane/place.odb
+
+lane-abstract: lane-$(LANE_VIEWS)
 	@for corner in slow typical fast; do \
 	  views=build/lane/vmm_lane_$$corner.lib; \
 	  if [[ $$corner == slow ]]; then views+=" build/lane/vmm_lane.lef"; fi; \
-	  $(STAGE) lane abstract_$$corner "build/lane/final.odb build/lane/final.spef $(COMMON) $(LANE_SETUP) flow/lane/abstract.tcl" "$$views" \
-	    env OUT=build/lane CORNER=$$corner $(OPENROAD) flow/lane/abstract.tcl; \
+	  $(STAGE) lane abstract_$$corner "$(LANE_VIEW_INPUTS_$(LANE_VIEWS)) $(COMMON) $(LANE_SETUP) flow/lane/abstract.tcl" "$$views" \
+	    env OUT=build/lane CORNER=$$corner VIEWS=$(LANE_VIEWS) $(OPENROAD) flow/lane/abstract.tcl; \
 	done
 
 vmm-floorplan: vmm-synth lane-abstract
@@ -147,8 +153,8 @@ ci: tools
 	step sh tests/xcheck/run.sh; \
 	step $(MAKE) --no-print-directory ci-flow; \
 	step signoff run signoff/lane.toml --early build/lane/place.odb; \
-	step $(MAKE) --no-print-directory vmm-synth lane-abstract; \
+	step $(MAKE) --no-print-directory vmm-synth; \
 	step signoff run signoff/vmm.toml --early build/vmm/synth.v; \
-	step $(MAKE) --no-print-directory check-floorplan
+	step $(MAKE) --no-print-directory check-floorplan LANE_VIEWS=place
 
 include flow/vmm/route.mk

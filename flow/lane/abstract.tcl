@@ -4,7 +4,8 @@ set out $::env(OUT)
 set corner $::env(CORNER)
 set_thread_count $threads
 
-read_db $out/final.odb
+set views $::env(VIEWS)
+read_db $out/[dict get {route final.odb place place.odb} $views]
 suppress_message STA 1212
 foreach lib [liberty_files [dict get {slow SS typical TT fast FF} $corner] $vts] {
   read_liberty $lib
@@ -13,9 +14,13 @@ source $platform_dir/setRC.tcl
 
 # bare clock and func case: the top adds its own drivers and derates, so the view carries neither
 create_clock -name clk -period $clock_period [get_ports clk]
-set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-read_spef $out/final.spef
+if {$views eq "route"} {
+  set_propagated_clock [all_clocks]
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name vmm_lane_$corner -cell_name vmm_lane $out/vmm_lane_$corner.lib
 if {$corner eq "slow"} {

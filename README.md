@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks the lock, the design and the testbench of both levels with `signoff run --only`, runs the model and unit tests, takes the lane through placement and checks its constraints, runs `signoff run --early` on both levels, routes the lane for its timing views and checks the floorplans.
+It checks the lock, the design, the testbench and the mutants of both levels with `signoff run --only`, runs the model and unit tests, takes the lane through placement and checks its constraints, runs `signoff run --early` on both levels, and checks the floorplans of the placed lane and of the top placed with the lane's views from placement (`LANE_VIEWS=place`). Without that setting the top's views of the lane come from the routed tile.
 
 Other targets:
 
