@@ -14,6 +14,28 @@ read_constraints $sdc_files
 set_dont_use $dont_use
 report_stage floorplan $report
 
+# no logic beside the tiles: they leave no horizontal layer below M8, so logic there cannot reach across them
+# the blockages are soft, since the taps stand in them
+set block [ord::get_db_block]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane} {
+    lappend tiles [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+set core [$block getCoreArea]
+set west [$core xMin]
+foreach box [concat $tiles [list ""]] {
+  set east [expr {$box eq "" ? [$core xMax] : [$box xMin]}]
+  set bottom [[lindex $tiles 0] yMin]
+  set top [[lindex $tiles 0] yMax]
+  [odb::dbBlockage_create $block $west $bottom $east $top] setSoft
+  if {$box ne ""} {
+    set west [$box xMax]
+  }
+}
+
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 report_stage global_place $report
