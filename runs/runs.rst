@@ -36,6 +36,16 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0
      - 2,214.5 um2, 57.34%
      - lane_route_signoff.rst
+   * - vmm-cts, vmm-route (stopped)
+     - a5882f1, aa97ddb
+     - clock tree and repair; global route stopped
+     - +16.7 ps
+     - 0
+     - +6.7 ps at FF, 8,916 hold buffers
+     - 6,239 (congestion-tolerant global route)
+     - not routed
+     - 53%
+     - vmm_first_route_attempt.rst
    * - vmm-place 591f2ebd
      - working copy before 72e26b7
      - detailed placement

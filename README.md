@@ -4,7 +4,7 @@ Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vec
 
 <img src="runs/vmm_place.png" width="640" alt="top level after detailed placement: eight lane tiles, the SRAM row along the south edge and the sequencer between them">
 
-The design is not signed off. Both levels are placed at the 1.111 ns clock with no negative slack at the slow corner, the testbench passes on the RTL with mutants within their bars at both levels, and CI covers the lock, design, testbench and mutant checks, the unit tests and the flow through placement. The lane is routed and its whole sign-off run passes 25 checks and fails coverage and record (runs/lane_route_signoff.rst). The top's scan stitching, clock tree and routing are the next work. Open items stand in signoff/pending, and the lane's SLVT share is over its limit.
+The design is not signed off. Both levels are placed at the 1.111 ns clock with no negative slack at the slow corner, the testbench passes on the RTL with mutants within their bars at both levels, and CI covers the lock, design, testbench and mutant checks, the unit tests and the flow through placement. The lane is routed and its whole sign-off run passes 25 checks and fails coverage and record (runs/lane_route_signoff.rst). The top is stitched for scan and has a clock tree, but its tree's skew and the hold buffers it brings overflow global routing, so the top is not routed yet (runs/vmm_first_route_attempt.rst). Open items stand in signoff/pending, and the lane's SLVT share is over its limit.
 
 ## Targets and measured results
 
@@ -21,11 +21,12 @@ The design is not signed off. Both levels are placed at the 1.111 ns clock with 
 | channels between tiles | at most 12 um | 11.610 um | vmm-floorplan 0cbcb501 | 76517dd |
 | SLVT share per level | at most 35% | lane 39.8% (open) | lane-synth | b1fea0b |
 | lane insertion delay from its clock pin, SS | 350 ps | 186 to 239 ps, mean 211.8 ps | lane-route 3d380505, signoff lane.full | c322186 |
-| block insertion delay to any flop | 595 ps | not measured (no top clock tree yet) | | |
+| block insertion delay to any flop, SS | 595 ps | 617.6 ps (open: register tree skew 211 ps) | vmm-cts, runs/vmm_first_route_attempt.rst | aa97ddb |
 | lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane.full | c322186 |
 | lane static IR drop | 0.5% | 0.32% | signoff lane.full | c322186 |
 | lane DRC and routing | clean | 0 violations | signoff lane.full | c322186 |
-| top setup and hold, static IR drop (1.5%) | >= 0 | not measured (top not routed) | | |
+| top setup and hold after the clock tree, SS and FF | >= 0 | +16.7 ps, +6.7 ps (placement parasitics, not routed) | vmm-cts | aa97ddb |
+| top routing, static IR drop (1.5%) | no overflow, 1.5% | global route overflow 6,239 (open); IR not measured | vmm-route (stopped) | aa97ddb |
 
 Figures are copied from the run records in runs/. A figure with no run has not been measured.
 
