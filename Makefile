@@ -158,3 +158,7 @@ ci: tools
 	step $(MAKE) --no-print-directory check-floorplan LANE_VIEWS=place
 
 include flow/vmm/route.mk
+include flow/checks_layout.mk
+include flow/checks_sta.mk
+include flow/checks_scan.mk
+include flow/handoff.mk

@@ -401,10 +401,14 @@ Pins
      - north
      - M5
      - centre
-   * - ring_clk, ring_rst_n, ring_in, ring_out, scan_en, scan_in, scan_out
+   * - scan_in and scan_out of chain k (k from 0 to 7)
+     - south
+     - M5
+     - the west end of the gap east of the SRAM of lane k, under the tile that ends the chain
+   * - ring_clk, ring_rst_n, ring_in, ring_out, scan_en, scan_in[8], scan_out[8]
      - west
      - M4
-     - spread over the edge
+     - the height of the south strip
 
 Placement
 ~~~~~~~~~

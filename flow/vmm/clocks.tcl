@@ -15,7 +15,7 @@ proc tree_root {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       return [$net getName]
     }
     set inst [$driver getInst]
@@ -78,51 +78,380 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# each pin goes on the buffer of its own net's tree whose arrival at SS, with the wire counted at 0.4 ps a micron,
-# is nearest the target; arrivals are taken before any pin is hung
-# a pin more than 30 um from that buffer gets a buffer of its own beside it, counted at 25 ps
-proc hang_at_arrival {pins target} {
+# corners of a branch from the root to a pin: along the south strip, and for a pin above the tile row up the
+# nearest channel, since no buffer can stand over a tile
+proc branch_corners {root_x root_y x y} {
+  set tiles [lmap inst [lane_tiles] { $inst getBBox }]
+  set row_top [tcl::mathfunc::max {*}[lmap box $tiles { $box yMax }]]
+  if {$y <= $row_top} {
+    return [list [list $root_x $root_y] [list $x $root_y] [list $x $y]]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set edges [list [$core xMin]]
+  foreach box $tiles {
+    lappend edges [$box xMin] [$box xMax]
+  }
+  lappend edges [$core xMax]
+  set best ""
+  foreach {west east} $edges {
+    set middle [expr {($west + $east) / 2}]
+    if {$best eq "" || abs($middle - $x) < abs($best - $x)} {
+      set best $middle
+    }
+  }
+  return [list [list $root_x $root_y] [list $best $root_y] [list $best $y] [list $x $y]]
+}
+
+# a point at a given distance along a path of corners
+proc along_path {corners distance} {
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length || $to eq [lindex $corners end]} {
+      set share [expr {$length > 0 ? min(1.0, $distance / double($length)) : 0.0}]
+      return [list [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
+# each pin gets its own branch from a buffer beside the clk port, with a repeater every 60 um or less,
+# so that the branches load the root alike and the tree below it stays as built
+proc branch_from_root {pins} {
   global clock_buffers
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set roots [dict create]
-  foreach {iterm root} $pins {
-    dict set roots $root {}
-  }
-  set buffers {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} continue
-    set root [tree_root $inst]
-    if {[dict exists $roots $root]} {
-      dict lappend buffers $root [list $inst [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]]
-    }
-  }
-  foreach {iterm root} $pins {
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set clock [$block findNet clk]
+  set port [lindex [[$block findBTerm clk] getBPins] 0]
+  set root_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
+  set root_y [expr {[[$port getBBox] yMax] + 2 * $dbu}]
+  set root [odb::dbInst_create $block $master clkbuf_branch]
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $clock
+  set source [odb::dbNet_create $block clk_branch]
+  $source setSigType CLOCK
+  [$root findITerm Y] connect $source
+  set step [expr {60 * $dbu}]
+  foreach iterm $pins {
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach entry [dict get $buffers $root] {
-      lassign $entry inst arrival
-      lassign [inst_centre $inst] inst_x inst_y
-      set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($dbu)}]
-      set miss [expr {abs($arrival + 0.4 * $distance + ($distance > 30 ? 25 : 0) - $target)}]
-      if {$best eq "" || $miss < $best_miss} {
-        lassign [list $inst $miss $arrival $distance] best best_miss best_arrival best_distance
-      }
+    set name [regsub -all {\W} [plain_name [[$iterm getInst] getName]] _]
+    set corners [branch_corners $root_x $root_y $x $y]
+    set length 0
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     }
-    set name [plain_name [[$iterm getInst] getName]]
-    set net [[$best findITerm Y] getNet]
-    if {$best_distance > 30} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_hang_[regsub -all {\W} $name _]]
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    set count [expr {max(1, int(ceil($length / double($step))))}]
+    set net $source
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [along_path $corners [expr {$length * $index / double($count)}]] place_x place_y
+      set buffer [odb::dbInst_create $block $master clkbuf_branch_${name}_$index]
+      $buffer setLocation $place_x $place_y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block clk_hang_[regsub -all {\W} $name _]]
+      set net [odb::dbNet_create $block clk_branch_${name}_$index]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
     }
     $iterm connect $net
-    puts [format "cts: %s on %s, arrival %.1f ps for %.1f ps, %.1f um away" $name \
-      [plain_name [$best getName]] $best_arrival $target $best_distance]
+    puts [format "cts: %s on a branch of %d buffers over %.1f um" [plain_name [[$iterm getInst] getName]] $count \
+      [expr {$length / double($dbu)}]]
   }
 }
 
+# a gate that the tree builder does not see gets a buffer beside it and one leaf buffer for every 16 registers
+proc fan_out_gate {inst} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set name [regsub -all {\W} [plain_name [$inst getName]] _]
+  set trunk [odb::dbInst_create $block $master clkbuf_gate_$name]
+  lassign [$inst getLocation] x y
+  $trunk setLocation $x $y
+  $trunk setPlacementStatus PLACED
+  [$trunk findITerm A] connect $gclk
+  set trunk_net [odb::dbNet_create $block clk_gate_$name]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm Y] connect $trunk_net
+  set part 0
+  for {set first 0} {$first < [llength $sinks]} {incr first 16} {
+    set group [lrange $sinks $first [expr {$first + 15}]]
+    set middle [lindex $group [expr {[llength $group] / 2}]]
+    set leaf [odb::dbInst_create $block $master clkbuf_gate_${name}_leaf$part]
+    $leaf setLocation [lindex $middle 1] [lindex $middle 2]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $trunk_net
+    set net [odb::dbNet_create $block clk_gate_${name}_leaf$part]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr part
+  }
+}
+
+# gates whose registers all sit above the tile row, which would pull the tree's middle over the tiles
+proc gates_above_tiles {} {
+  set row_top [tcl::mathfunc::max {*}[lmap inst [lane_tiles] { [$inst getBBox] yMax }]]
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set above 1
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$y <= $row_top} {
+        set above 0
+        break
+      }
+    }
+    if {$above} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# a gate whose registers spread along the block gets a copy for each stretch of them, placed amid its share
+proc split_clock_gates {span_limit stretch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    set span [expr {([lindex $sinks end 1] - [lindex $sinks 0 1]) / double($dbu)}]
+    if {$span <= $span_limit} continue
+    set count [expr {int(ceil($span / $stretch))}]
+    set size [expr {int(ceil([llength $sinks] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      if {$group eq {}} break
+      set middle [lindex $group [expr {[llength $group] / 2}]]
+      if {$part == 0} {
+        set gate $inst
+        $gate setPlacementStatus PLACED
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$part]
+        foreach term {CLK ENA SE} {
+          [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+        }
+        set gclk [odb::dbNet_create $block [$net getName]_$part]
+        $gclk setSigType CLOCK
+        [$gate findITerm GCLK] connect $gclk
+        foreach entry $group {
+          set iterm [lindex $entry 0]
+          $iterm disconnect
+          $iterm connect $gclk
+        }
+      }
+      $gate setLocation [lindex $middle 1] [lindex $middle 2]
+      $gate setPlacementStatus PLACED
+    }
+    puts [format "cts: %s split in %d for %d registers over %.1f um" [plain_name [$inst getName]] $count [llength $sinks] $span]
+  }
+}
+
+# a chain of delay cells ahead of an instance's clock input, or ahead of every load of a net
+proc delay_chain {net cells} {
+  global clock_delay_count
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [inst_centre [$driver getInst]] x y
+  } else {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+  }
+  foreach master $cells {
+    incr clock_delay_count
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdelay_$clock_delay_count]
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block clkdelay_net_$clock_delay_count]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc delay_input {inst term cells} {
+  global clock_delay_count
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm $term]
+  set net [odb::dbNet_create $block clkdelay_split_[incr clock_delay_count]]
+  $net setSigType CLOCK
+  set source [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  # the split net takes the chain's place on the source
+  set first [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clkdelay_$clock_delay_count]
+  lassign [inst_centre $inst] x y
+  $first setLocation [expr {int($x)}] [expr {int($y)}]
+  $first setPlacementStatus PLACED
+  [$first findITerm A] connect $source
+  [$first findITerm Y] connect $net
+  if {[llength $cells] > 1} {
+    delay_chain $net [lrange $cells 1 end]
+  }
+}
+
+proc line_cells {delay} {
+  return [lrepeat [expr {max(0, int(round($delay / 25.0)))}] BUFx12_ASAP7_75t_L]
+}
+
+# delay cells are small buffers, which keep their ratio to the tree's buffers between corners,
+# where hold buffers were relatively slower at FF and spread the fast corner by 80 ps
+proc delay_cells {delay} {
+  return [lrepeat [expr {max(0, int(round($delay / 23.0)))}] BUFx2_ASAP7_75t_L]
+}
+
+# clock sinks by the buffer or gate that drives them, each pin's arrival at SS raised by its offset
+proc leaf_groups {sinks} {
+  set groups [dict create]
+  foreach {iterm offset} $sinks {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    dict lappend groups [[$driver getInst] getName] [expr {[get_property $pin arrival_max_rise] + $offset}]
+  }
+  set means [dict create]
+  dict for {name values} $groups {
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    dict set means $name [expr {$total / [llength $values]}]
+  }
+  return $means
+}
+
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc report_leaf_groups {sinks} {
+  set histogram [dict create]
+  dict for {name mean} [leaf_groups $sinks] {
+    dict incr histogram [expr {int(floor($mean / 10)) * 10}]
+  }
+  foreach bin [lsort -integer [dict keys $histogram]] {
+    puts [format "cts: leaf groups from %d ps: %d" $bin [dict get $histogram $bin]]
+  }
+}
+
+# the gate or register-tree root above a sink's buffers, or a hung pin's own buffer
+proc clock_domain {iterm} {
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  if {[string match clkbuf_branch_* [$inst getName]]} {
+    return $inst
+  }
+  while {![string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq "clk_regs"} {
+      return $inst
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return $inst
+}
+
+# whole domains padded first, one chain ahead of each gate, register-tree root or branch, by as much as their
+# latest sink allows, so that the leaf groups below share it
+proc pad_domains {sinks target tolerance} {
+  set latest [dict create]
+  foreach {iterm offset} $sinks {
+    set domain [clock_domain $iterm]
+    if {$domain eq ""} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set value [expr {[get_property $pin arrival_max_rise] + $offset}]
+    if {![dict exists $latest $domain] || $value > [dict get $latest $domain]} {
+      dict set latest $domain $value
+    }
+  }
+  set padded 0
+  set cells 0
+  dict for {domain value} $latest {
+    set delay [expr {$target - $value}]
+    if {$delay < $tolerance} continue
+    set chain [delay_cells $delay]
+    if {$chain eq {}} continue
+    delay_input $domain [clock_input $domain] $chain
+    incr padded
+    incr cells [llength $chain]
+  }
+  puts "cts: $padded domains padded with $cells delay cells towards $target ps"
+}
+
+# leaf groups that arrive early get delay cells ahead of their driver, a share of the shortfall a round,
+# since a delay cell ahead of a large buffer takes longer than its nominal delay
+proc pad_leaf_groups {sinks target tolerance share} {
+  set block [ord::get_db_block]
+  set padded 0
+  set cells 0
+  dict for {name mean} [leaf_groups $sinks] {
+    set delay [expr {$target - $mean}]
+    if {$delay < $tolerance} continue
+    set chain [delay_cells [expr {$share * $delay}]]
+    if {$chain eq {}} continue
+    set driver [$block findInst $name]
+    delay_input $driver [clock_input $driver] $chain
+    incr padded
+    incr cells [llength $chain]
+  }
+  puts "cts: $padded leaf groups padded with $cells delay cells towards $target ps"
+  return $padded
+}
+
+proc clock_sinks {internal} {
+  global sram
+  set sinks {}
+  foreach inst [scan_flops_of clk] {
+    lappend sinks [$inst findITerm CLK] 0.0
+  }
+  foreach inst [instances_of $sram] {
+    lappend sinks [$inst findITerm clk] 0.0
+  }
+  foreach inst [lane_tiles] {
+    lappend sinks [$inst findITerm clk] $internal
+  }
+  return $sinks
+}

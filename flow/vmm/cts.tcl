@@ -25,40 +25,84 @@ report_corners scan $report
 
 # sinks by group
 set groups [clock_sink_groups]
-set internal [dict create SS [clock_tree_latency [dict get $tile_views SS] max] FF [clock_tree_latency [dict get $tile_views FF] min]]
+# a tile's latest flip-flop at SS and its earliest at FF, from its views with the 5% derates
+set internal [dict create SS [expr {1.05 * [clock_tree_latency [dict get $tile_views SS] max]}] \
+  FF [expr {0.95 * [clock_tree_latency [dict get $tile_views FF] min]}]]
 
 # the tree builder puts the tiles and the clock gates on one macro tree, which clocked the gated registers up to 155 ps
 # apart, so the tiles and srams leave it and join the register tree once it is built
 set sram_pins {}
 foreach inst [instances_of $sram] {
   set iterm [$inst findITerm clk]
-  lappend sram_pins $iterm [[$iterm getNet] getName]
+  lappend sram_pins $iterm
   $iterm disconnect
 }
 set tile_pins {}
 foreach inst [lane_tiles] {
   set iterm [$inst findITerm clk]
-  lappend tile_pins $iterm [[$iterm getNet] getName]
+  lappend tile_pins $iterm
   $iterm disconnect
 }
 
-# clock tree
-# sink clustering is left off: with it, one leaf net of the collect registers spanned 400 um of the north strip, 130 ps late
+# gates whose registers spread along the block, like the write-back and operand rows, get one copy a stretch,
+# since one gate's subtree over 450 um arrived 350 ps after the gate
+split_clock_gates 200 60
+detailed_placement
+
 set clock_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# gates of the north strip leave the tree too and get branches up the channels, since with them the builder put
+# its root and first branches over the tiles, where no horizontal layer is free
+set north_pins {}
+foreach inst [gates_above_tiles] {
+  set iterm [$inst findITerm CLK]
+  lappend north_pins $iterm
+  $iterm disconnect
+  fan_out_gate $inst
+}
+puts "cts: [llength $north_pins] gates above the tile row"
+
+# clock tree
+# sink clustering is left off: with it, one leaf net of the collect registers spanned 400 um of the north strip, 130 ps late
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] -balance_levels -dont_use_dummy_load
 repair_clock_nets
 detailed_placement
-
-# srams level with the registers, tiles early by their internal latency
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set register_arrival [mean_arrival [dict get $groups flops]]
-set tile_latency [expr {([clock_tree_latency [dict get $tile_views SS] min] + [dict get $internal SS]) / 2}]
-hang_at_arrival $sram_pins $register_arrival
-hang_at_arrival $tile_pins [expr {$register_arrival - $tile_latency}]
+
+# srams and tiles on branches of their own from the root
+branch_from_root [concat $sram_pins $tile_pins $north_pins]
 detailed_placement
+estimate_parasitics -placement
+
+# delay line at the root
+# the flip-flops are aimed at 575 ps, so that the port registers sit in the 565 to 595 ps window of the register file
+# on the same spine, and the line is made of tree buffers, so that it scales with the tree between corners
+set target 575
+set sinks [clock_sinks [dict get $internal SS]]
+set means [leaf_groups $sinks]
+lassign [lsort -stride 2 -index 1 -real -decreasing $means] latest natural
+set line [line_cells [expr {$target - $natural}]]
+if {$line ne {}} {
+  delay_chain [[ord::get_db_block] findNet clk] $line
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "cts: latest leaf group %s at %.1f ps, %d buffers in the delay line" [plain_name $latest] $natural [llength $line]]
+set target [expr {max($target, [tcl::mathfunc::max {*}[dict values [leaf_groups $sinks]]])}]
+
+# domains padded as a whole, then every leaf group up to the target, most of the way first
+pad_domains $sinks $target 23
+detailed_placement
+estimate_parasitics -placement
+foreach share {0.7 0.9 1.0} {
+  if {[pad_leaf_groups $sinks $target 12 $share] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_leaf_groups $sinks
 
 # the port budgets follow the tree once the SDC is read again
 set ::clock_tree_built 1
@@ -72,7 +116,7 @@ report_sink_groups $groups $internal $report
 
 # timing repair, with the scan enable free so that shift paths get hold repair too
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

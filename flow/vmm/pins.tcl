@@ -20,15 +20,22 @@ proc slot_bits {pattern slot} {
   return $names
 }
 
-# south: operand slot s in the gap west of the sram of lane 7-s, the issue port and the clock in the centre gap
+# south: operand slot s in the gap west of the sram of lane 7-s, the issue port and the clock in the centre gap,
+# and the scan ports of chain k at the west end of the gap east of the sram of lane k, under its tile
 set srams [instances_of $sram]
 set centre [on_track [expr {$die_width / 2}] 0.012 0.048]
 set handshake [concat [port_bits issue_valid] [port_bits issue_ready] [port_bits issue_op*] \
   [port_bits opnd_valid] [port_bits opnd_ready]]
 set west_edge 1.0
+set scan_room 3.0
 foreach inst $srams index {0 1 2 3 4 5 6 7} {
   lassign [span $inst] sram_west sram_east
   set from [expr {$west_edge + 1.0}]
+  if {$index > 0} {
+    spread_pins [list "scan_in\[[expr {$index - 1}]\]" "scan_out\[[expr {$index - 1}]\]"] south $from \
+      [expr {$from + $scan_room - 1.0}] M5 0.012 0.048
+    set from [expr {$from + $scan_room}]
+  }
   set to [expr {$sram_west - 1.0}]
   set data [slot_bits opnd_data [expr {7 - $index}]]
   if {$index == 4} {
@@ -41,6 +48,7 @@ foreach inst $srams index {0 1 2 3 4 5 6 7} {
   }
   set west_edge $sram_east
 }
+spread_pins {scan_in[7] scan_out[7]} south [expr {$west_edge + 1.0}] [expr {$west_edge + $scan_room}] M5 0.012 0.048
 
 # north: write-back slot s above lane 7-s, valid and ready in the centre
 foreach inst [instances_of $lane] index {0 1 2 3 4 5 6 7} {
@@ -49,10 +57,12 @@ foreach inst [instances_of $lane] index {0 1 2 3 4 5 6 7} {
 }
 spread_pins {wb_valid wb_ready} north [expr {$centre - 2.0}] [expr {$centre + 2.0}] M5 0.012 0.048
 
-# west: ring and scan
+# west: ring, the scan enable and the ring clock's chain, low enough that their nets stay in the south strip
+# rather than cross the tile row, which has no horizontal layer free
+set south_strip_top [expr {[[[lindex [instances_of $lane] 0] getBBox] yMin] / double($dbu)}]
 set west [concat [port_bits ring_clk] [port_bits ring_rst_n] [port_bits ring_in*] [port_bits ring_out*] \
-  [port_bits scan_en] [port_bits scan_in*] [port_bits scan_out*]]
-spread_pins $west west 20.0 [expr {$die_height - 20.0}] M4 0.012 0.048
+  [port_bits scan_en] {scan_in[8] scan_out[8]}]
+spread_pins $west west 5.0 [expr {$south_strip_top - 5.0}] M4 0.012 0.048
 
 if {![all_pins_placed]} {
   error "top pins left unplaced"

@@ -36,6 +36,8 @@ foreach box [concat $tiles [list ""]] {
   }
 }
 
+# a site of padding each side keeps room for the clock tree's and hold repair's buffers among the registers
+set_placement_padding -global -left 1 -right 1
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 report_stage global_place $report

@@ -1,7 +1,7 @@
 VMM_LAYOUT := $(COMMON) flow/common/corners.tcl flow/common/scan.tcl flow/vmm/setup.tcl flow/vmm/chains.tcl $(VMM_SDC) \
   build/lane/vmm_lane_slow.lib build/lane/vmm_lane_fast.lib build/lane/scan_chain.txt
 
-.PHONY: vmm-scan vmm-cts vmm-route
+.PHONY: vmm-scan vmm-cts vmm-groute vmm-route
 
 vmm-scan: vmm-place
 	@$(STAGE) vmm scan "build/vmm/place.odb $(VMM_LAYOUT) flow/vmm/scan.tcl" \
@@ -16,11 +16,18 @@ vmm-cts: vmm-scan
 	  env OUT=build/vmm $(OPENROAD) flow/vmm/cts.tcl
 	@cat build/vmm/cts_timing.txt
 
-vmm-route: vmm-cts
-	@$(STAGE) vmm route "build/vmm/cts.odb build/vmm/scan_chains.txt $(VMM_LAYOUT) flow/vmm/clocks.tcl flow/vmm/route.tcl" \
+vmm-groute: vmm-cts
+	@$(STAGE) vmm groute "build/vmm/cts.odb build/vmm/scan_chains.txt $(VMM_LAYOUT) flow/vmm/clocks.tcl flow/vmm/groute.tcl" \
+	  "build/vmm/groute.odb build/vmm/route.guide build/vmm/groute_timing.txt" \
+	  env OUT=build/vmm $(OPENROAD) flow/vmm/groute.tcl
+	@grep -h -A12 "GRT-0096" build/vmm/groute.log | grep "^Total"
+	@cat build/vmm/groute_timing.txt
+
+vmm-route: vmm-groute
+	@$(STAGE) vmm route "build/vmm/groute.odb build/vmm/route.guide build/vmm/scan_chains.txt $(VMM_LAYOUT) flow/vmm/clocks.tcl \
+	  flow/vmm/droute.tcl" \
 	  "build/vmm/final.odb build/vmm/final.def build/vmm/final.spef build/vmm/route_timing.txt" \
-	  env OUT=build/vmm $(OPENROAD) flow/vmm/route.tcl
+	  env OUT=build/vmm $(OPENROAD) flow/vmm/droute.tcl
 	@$(STAGE) vmm gds "build/vmm/final.def build/lane/final.gds build/lane/vmm_lane.lef flow/vmm/gds.sh" build/vmm/final.gds \
 	  env DESIGN=vmm DEF=build/vmm/final.def GDS=build/vmm/final.gds flow/vmm/gds.sh
-	@grep -h "GRT-0096\|^Total " build/vmm/route.log | head -3
 	@cat build/vmm/route_timing.txt

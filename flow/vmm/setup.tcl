@@ -20,5 +20,5 @@ set block_liberty {build/lane/vmm_lane_slow.lib}
 set block_lef {build/lane/vmm_lane.lef}
 
 # placement
-set place_density 0.60
+set place_density 0.40
 set sdc_files {constraints/vmm_func.sdc}
