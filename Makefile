@@ -144,8 +144,8 @@ check-floorplan: lane-place vmm-place
 ci: tools
 	@step() { local start=$$SECONDS; echo "== $$*"; "$$@"; echo "== $$((SECONDS - start)) s: $$*"; }; \
 	step signoff lock; \
-	step signoff run signoff/lane.toml --only lock,design,bench,mutants --out build/signoff/lane.ci; \
-	step signoff run signoff/vmm.toml --only lock,design,bench,mutants --out build/signoff/vmm.ci; \
+	step signoff run signoff/lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/lane.ci; \
+	step signoff run signoff/vmm.toml --only lock,design,bench,mutants,coverage --out build/signoff/vmm.ci; \
 	step python3 -m pytest -q tests/test_model.py; \
 	step bash tests/lane/run.sh; \
 	step sh tests/ring/run.sh; \

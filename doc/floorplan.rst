@@ -367,9 +367,9 @@ Tiles, channels and SRAMs
 
 The tiles stand in one row, unrotated, at a pitch of 57.456 um. The pitch is the largest multiple of 0.432 um, the grid that the sites and the M4 and M5 tracks share, that leaves a channel of at most 12 um, so the tile pins land on the top's tracks and each channel is 11.610 um. The chain crosses each channel on M4 from one tile's east edge to the next tile's west edge at the same height.
 
-The SRAMs form a row flush with the south edge of the core, one centred under each tile, in orientation N. Their pins are all on the west edge, which then faces the memory pins on the west half of the tile's south edge. A halo of 1.08 um keeps rows and taps away from every tile and SRAM.
+The SRAMs form a row flush with the south edge of the core, one under each tile, in orientation N. The SRAMs of lanes 0 to 3 are flush with their tile's west edge and those of lanes 4 to 7 with its east edge, which leaves a gap of about 70 um in the middle for the sequencer and the broadcast. Centred SRAMs split that cluster, and the wires across SRAM 3, which blocks M1 to M4, had M6 alone, so global routing overflowed there (runs/vmm_routing_congestion.rst). The SRAM pins are all on the west edge, under the west half of the tile, which holds the tile's memory pins. A halo of 1.08 um keeps rows and taps away from every tile and SRAM.
 
-The south strip between the SRAM row and the tiles is 71.280 um high and holds the sequencer and broadcast in the middle and the SRAM address and data logic beside each SRAM. The north strip above the tiles is 12.528 um high and holds the write-back register, one 64-bit slot above each tile. The west strip holds the ring and the scan logic.
+The south strip between the SRAM row and the tiles is 71.280 um high and holds the sequencer and broadcast in the middle and the SRAM address and data logic beside each SRAM. Over the tiles no horizontal layer below M8 is free, so no net may leave the south strip towards a pin beside the tile row. The west pins therefore stay at the height of the south strip, and the clock reaches the north strip up the channels. The north strip above the tiles is 12.528 um high and holds the write-back register, one 64-bit slot above each tile. The west strip holds the ring and the scan logic.
 
 Pins
 ~~~~

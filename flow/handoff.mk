@@ -1,4 +1,4 @@
-.PHONY: lane-netlist vmm-netlist vmm-abstract handoff signoff
+.PHONY: lane-netlist vmm-netlist vmm-abstract handoff signoff vmm-bumps
 
 lane-netlist: lane-route
 	@$(STAGE) lane netlist "build/lane/final.odb flow/common/netlist.tcl" build/lane/final.v \
@@ -54,3 +54,8 @@ signoff: handoff
 	step sh tests/xcheck/run.sh; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# the bumps' feed points on the top's M9 straps, for the sign-off's drop analysis
+vmm-bumps: vmm-floorplan
+	@env DB=build/vmm/floorplan.odb OUT=signoff/vmm_power.toml $(OPENROAD) scripts/bump_sources.tcl > build/vmm/bumps.log 2>&1
+	@git diff --quiet -- signoff/vmm_power.toml || echo "signoff/vmm_power.toml changed: commit it"

@@ -1,4 +1,4 @@
-include = "signoff/vmm.limits.toml"
+include = ["signoff/vmm.limits.toml", "signoff/vmm_power.toml"]
 design = "design.json"
 
 [files]

@@ -72,13 +72,16 @@ foreach pass {1 2} {
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 
-  # tiles in a row under the north strip, srams flush with the south edge, one centred under each tile
+  # tiles in a row under the north strip, srams flush with the south edge under their tiles, the west four
+  # flush with their tile's west edge and the east four with its east edge
+  # centred, srams 3 and 4 split the sequencer's cluster, and the horizontal wires over them had M6 alone
   set tile_y [expr {$core_margin + $core_height - $north_strip - $tile_height}]
   set tile_y [expr {floor($tile_y / 2.16) * 2.16}]
   foreach inst $lanes sram_inst $srams index {0 1 2 3 4 5 6 7} {
     set x [expr {$core_margin + $side_strip + $index * $pitch}]
     set x [expr {round($x / $grid) * $grid}]
-    set sram_x [expr {round(($x + ($tile_width - $sram_width) / 2) / 0.108) * 0.108}]
+    set sram_x [expr {$index < 4 ? $x : $x + $tile_width - $sram_width}]
+    set sram_x [expr {round($sram_x / 0.108) * 0.108}]
     foreach {macro x y} [list $inst $x $tile_y $sram_inst $sram_x $core_margin] {
       $macro setPlacementStatus PLACED
       $macro setOrient R0
