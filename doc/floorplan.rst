@@ -413,7 +413,46 @@ Pins
 Placement
 ~~~~~~~~~
 
-The top is placed with its tiles and SRAMs fixed. After detailed placement its worst slack at SS is 104.9 ps with no negative slack, with ideal clocks and the tiles' views from before their clock tree (vmm-place 0c1dcd95). The sequencer and the broadcast gather in the middle of the south strip, as planned.
+The top is placed with its tiles and SRAMs fixed, at a target density of 0.40 with one site of padding on each side of every cell, so that the clock tree's and hold repair's buffers find room among the registers. Soft blockages keep logic out of the channels and side strips beside the tiles. After detailed placement its worst slack at SS is 114.9 ps with ideal clocks (vmm-place 5ed0b95b). The sequencer and the broadcast gather in the middle of the south strip, between SRAMs 3 and 4.
+
+Scan chains
+~~~~~~~~~~~
+
+Nine chains are stitched by placement after detailed placement. Chains 0 to 7 each run through a band of the top's clk flip-flops and then the tile of the same number, so that each has 1,464 or 1,465 flip-flops. Chain 8 holds the 27 ring_clk flip-flops and ends on a ring output register, not on a synchronizer's first stage. Every later stage traces the chains against their list. After stitching the worst slack at SS is 98.2 ps with ideal clocks (vmm-scan 50d198f2). tests/scan_top shifts random bits through all nine chains at once in the gate-level netlists of the top and the tiles.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder builds the tree of the top's registers from BUFx12 and BUFx12f in LVT, with the clock wires estimated as M5. Before it runs, the stage changes three things that it handles badly:
+
+- A clock gate whose registers spread over more than 200 um gets a copy for each 60 um stretch, placed amid its share. The collect gate becomes eight copies and the operand gate four.
+- The SRAMs, the tiles and the eight collect gates of the north strip leave the tree. Each gets a branch of its own from a buffer beside the clk pin, with a repeater every 60 um at most, and the branches to the north strip climb the nearest channel. A collect gate drives one buffer, which drives a leaf buffer for every 16 registers.
+- The tree's latest group sets the arrival. A delay line of BUFx12 at the root brings it to 575 ps at SS, and chains of BUFx2 ahead of each gate, branch and leaf buffer bring every other group up to it, first whole domains and then single leaf groups. Small buffers keep their ratio to the tree's buffers between corners, where hold buffers used as padding spread the fast corner by 80 ps.
+
+A tile counts to its latest flip-flop, that is its clock pin plus the maximum clock tree path of its view with the 5% derate. Timing repair then runs with both corners loaded and scan_en free, with 10 ps of setup margin and 5 ps of hold margin. runs/vmm_clock_tree.rst gives the runs that led here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - arrival at SS
+     - arrival at FF
+   * - top flip-flops (5,183)
+     - 552.3 to 589.4 ps
+     - 278.9 to 312.1 ps
+   * - SRAM clock pins (8)
+     - 568.6 to 580.5 ps
+     - 294.9 to 311.4 ps
+   * - tiles' latest flip-flops (8)
+     - 569.1 to 577.1 ps
+     - 281.7 to 296.1 ps
+
+These are at placement parasitics after repair (vmm-cts 7f4fb040), where the setup slack is +9.2 ps at SS and the hold slack -1.1 ps at FF, with 8,306 hold buffers.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and the clock on M4 to M7. The tree's default rules come off before global routing, and every layer takes an adjustment of 0.10 rather than the platform's 0.25, because the wires across the middle of the south strip overflowed by 444 at 0.15 (runs/vmm_routing_congestion.rst). Global routing then has no overflow (vmm-groute fc835483).
 
 Power grid
 ~~~~~~~~~~

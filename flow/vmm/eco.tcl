@@ -1,0 +1,104 @@
+source flow/common/openroad.tcl
+source flow/common/corners.tcl
+source flow/common/slice.tcl
+source flow/common/scan.tcl
+source flow/vmm/setup.tcl
+source flow/vmm/chains.tcl
+source flow/vmm/clocks.tcl
+set out $::env(OUT)
+set_thread_count $threads
+set report $out/eco_timing.txt
+file delete $report
+
+read_db $out/final.odb
+set corners {SS FF}
+set tile_views {SS build/lane/vmm_lane_slow.lib FF build/lane/vmm_lane_fast.lib}
+read_corner_views $corners $vts
+foreach corner $corners {
+  read_liberty -corner $corner [macro_liberty $sram]
+  read_liberty -corner $corner [dict get $tile_views $corner]
+}
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set groups [clock_sink_groups]
+set internal [dict create SS [expr {1.05 * [clock_tree_latency [dict get $tile_views SS] max]}] \
+  FF [expr {0.95 * [clock_tree_latency [dict get $tile_views FF] min]}]]
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+report_corners route $report
+
+# repair on the extracted timing, with the scan enable free as at the clock tree
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 2
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# the wires of every net whose cells are new, resized or moved are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental
+
+set fill_cells {}
+foreach vt $vts {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells [cell_name $base $vt]
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# eight threads whatever THREADS says, as in the routing stage
+set_thread_count 8
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+set_thread_count $threads
+set violations [regexp -all -line {^\s*violation type:} [read [open $out/eco_drc.rpt]]]
+puts "eco: $violations violations"
+set handle [open $report a]
+puts $handle "eco: $violations violations"
+close $handle
+
+check_top_chains $out/scan_chains.txt
+write_db $out/eco.odb
+write_def $out/eco.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+report_corners eco $report
+report_insertion clk $corners $report
+report_sink_groups $groups $internal $report
+report_checks -path_delay max -group_path_count 5 > $out/eco_paths.txt
+report_checks -path_delay min -group_path_count 5 >> $out/eco_paths.txt

@@ -38,9 +38,10 @@ Figures are copied from the run records in runs/. A figure with no run has not b
 | rtl/ | SystemVerilog, one module per file |
 | model/ | reference model, bit-exact at the limb level, with the cycle-by-cycle schedule |
 | tb/ | self-checking top-level testbench |
-| tests/ | model tests, lane, ring and sequencer unit tests, the four-state reset check, the lane's scan flush, simulation models |
+| tests/ | model tests, lane, ring and sequencer unit tests, the four-state reset check, the scan shift simulations of the tile and the top, simulation models |
 | constraints/ | SDC per level and mode |
-| flow/ | the Tcl flow, per level: setup, floorplan, pins, power grid, slice placement, placement; for the lane also scan stitching, clock tree, routing and GDS |
+| flow/ | the Tcl flow, per level: setup, floorplan, pins, power grid, slice placement, placement, scan stitching, clock tree, routing, GDS, timing views; make fragments for the own checks and the hand-off |
+| scripts/ | own checks: floorplan targets of placed databases (CI), layout targets of final databases, flat timing and clock arrival; the bump feed points of the top |
 | signoff/ | sign-off configuration per level and the locked limits |
 | runs/ | run table, run records and layout pictures |
 
@@ -54,13 +55,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks the lock, the design, the testbench and the mutants of both levels with `signoff run --only`, runs the model and unit tests, takes the lane through placement and checks its constraints, runs `signoff run --early` on both levels, and checks the floorplans of the placed lane and of the top placed with the lane's views from placement (`LANE_VIEWS=place`). Without that setting the top's views of the lane come from the routed tile.
+It checks the lock, the design, the testbench, the mutants and coverage of both levels with `signoff run --only`, runs the model and unit tests, takes the lane through placement and checks its constraints, runs `signoff run --early` on both levels, and checks the floorplans of the placed lane and of the top placed with the lane's views from placement (`LANE_VIEWS=place`). Without that setting the top's views of the lane come from the routed tile.
 
-Other targets:
+The sign-off of the whole design, which takes hours and runs outside CI:
 
-    make lane-synth lane-floorplan lane-place
-    make lane-scan lane-cts lane-route lane-flush
-    make lane-abstract vmm-synth vmm-floorplan vmm-place
-    make check-floorplan
+    make signoff THREADS=8
 
-Each stage writes its database under build/ and is redone only when the content of its inputs changes. lane-route ends in build/lane/final.odb and final.gds, and lane-abstract writes the lane's views from that routed tile. build/ may be a link to a cache folder.
+It rebuilds both levels to GDS and their hand-off views, runs `signoff run` on the lane and on the top, and runs the project's own checks: the layout targets on both final databases (scripts/check_layout), flat timing across the hierarchy with the insertion delay and port register limits (scripts/sta_checks), the scan shift simulations of the tile and of the top, and the four-state reset simulation. It fails unless every level gives SIGNOFF PASS and every own check passes.
+
+Other targets, by level and stage:
+
+    make lane-synth lane-floorplan lane-place lane-scan lane-cts lane-route lane-flush lane-abstract lane-netlist
+    make vmm-synth vmm-floorplan vmm-place vmm-scan vmm-cts vmm-groute vmm-route vmm-netlist vmm-abstract
+    make handoff vmm-bumps check-floorplan check-layout-lane check-layout-vmm sta-checks vmm-scan-shift
+
+Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/final.odb with their GDS, DEF and SPEF. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and SDC of both levels, with the slice placement script and its map, in build/handoff. build/ may be a link to a cache folder.
