@@ -37,9 +37,9 @@ foreach net [[ord::get_db_block] getNets] {
 # global route
 # signals stay below M8, which with M9 carries only the supply mesh
 set_routing_layers -signal M2-M7 -clock M4-M7
-# 0.15 rather than the platform's 0.25: the wires across the middle of the south strip, where srams 3 and 4
-# leave only M6, overflowed by 4,700 at 0.25 and by 444 at 0.15 after three rounds
-set_global_routing_layer_adjustment M2-M7 0.15
+# 0.10 rather than the platform's 0.25: the wires across the middle of the south strip, where srams 3 and 4
+# leave only M6, overflowed by 4,700 at 0.25 and by 444 at 0.15 after three rounds, and by none at 0.10
+set_global_routing_layer_adjustment M2-M7 0.10
 global_route -congestion_iterations 30 \
   -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
