@@ -46,6 +46,46 @@ Each row is one run of the flow, named by its make target and the first eight di
      - not routed
      - 53%
      - vmm_first_route_attempt.rst
+   * - vmm-cts 7f4fb040
+     - 1944b70
+     - clock tree and repair
+     - +9.2 ps
+     - 0
+     - -1.1 ps at FF, 8,306 hold buffers
+     - not routed
+     - not routed
+     - 44,056 um2 of instances, 53%
+     - vmm_clock_tree.rst
+   * - vmm-groute fc835483
+     - 6741bcf
+     - global route, layer adjustment 0.10
+     - -133.8 ps (global-route parasitics)
+     - -837.6 ps
+     - -61.2 ps at FF
+     - 0
+     - not routed
+     - 53%
+     - vmm_routing_congestion.rst
+   * - vmm-route (stopped)
+     - 6741bcf
+     - detailed routing, stopped in round 11
+     - 
+     - 
+     - 
+     - 0
+     - 92 after round 10
+     - 53%
+     - vmm_detailed_route.rst
+   * - signoff lane (whole run)
+     - 10dc038
+     - SIGNOFF PASS, 26 checks
+     - +3.7 ps
+     - 0
+     - +8.0 ps at FF
+     - 0
+     - 0
+     - 2,214.5 um2 of cells
+     - lane_route_signoff.rst
    * - vmm-place 591f2ebd
      - working copy before 72e26b7
      - detailed placement

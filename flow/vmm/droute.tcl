@@ -42,7 +42,9 @@ check_placement -verbose
 # detailed route
 # eight threads whatever THREADS says, since the router's result depends on the count
 set_thread_count 8
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+# the router stops after ten rounds: on the top it came down to 92 violations in ten, and its eleventh round
+# (the first with new guide tiles) ran for over 40 minutes on one worker
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 -droute_end_iter 10
 set_thread_count $threads
 set violations [regexp -all -line {^\s*violation type:} [read [open $out/route_drc.rpt]]]
 puts "route: $violations violations"
