@@ -4,29 +4,30 @@ Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vec
 
 <img src="runs/vmm_place.png" width="640" alt="top level after detailed placement: eight lane tiles, the SRAM row along the south edge and the sequencer between them">
 
-The design is not signed off. Both levels are placed at the 1.111 ns clock with no negative slack at the slow corner, the testbench passes on the RTL with mutants within their bars at both levels, and CI covers the lock, design, testbench and mutant checks, the unit tests and the flow through placement. The lane is routed and its whole sign-off run passes 25 checks and fails coverage and record (runs/lane_route_signoff.rst). The top is stitched for scan and has a clock tree, but its tree's skew and the hold buffers it brings overflow global routing, so the top is not routed yet (runs/vmm_first_route_attempt.rst). Open items stand in signoff/pending, and the lane's SLVT share is over its limit.
+The design is not signed off. The lane is routed and its whole sign-off run gives SIGNOFF PASS (26 checks, figures in runs/signoff.csv), and the project's own checks pass on it. The top has a rebuilt clock tree that brings every flip-flop to 552 to 589 ps at SS at placement parasitics, and its global route has no overflow, but its first detailed route stopped at 92 violations, so the top has no routed database, GDS or whole sign-off run yet (runs/vmm_detailed_route.rst). Open items stand in signoff/pending.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run, CI rehearsal | 76517dd |
+| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run, signoff lane (whole) | 10dc038 |
 | multiplier digit width | 26 to 52 bits | 52 | lane-synth | b1fea0b |
-| lane cells (estimate 26,000) | 52,000 planned, 1.5x at synthesis | 17,779 | lane-synth | b1fea0b |
-| top cells of its own (estimate 16,000) | 32,000 planned, 1.5x at synthesis | 19,108 | vmm-synth 042c07e6 | 76517dd |
-| lane placed setup slack at SS, ideal clocks | >= 0 (5% of the period at this stage) | +37.6 ps | lane-place 6c0c45ff | b1fea0b |
-| top placed setup slack at SS, ideal clocks | >= 0 | +104.9 ps | vmm-place 0c1dcd95 | 76517dd |
-| lane utilization, aspect | 58%, 1:2 | 58.06% at sizing, 56.35% placed, 45.846 x 91.692 um | lane-floorplan 574ddd9a, lane-place 6c0c45ff | b1fea0b |
-| top utilization (all instances over core) | 52% | 51.99% at sizing, 52.27% placed | vmm-floorplan 0cbcb501, vmm-place 0c1dcd95 | 76517dd |
-| channels between tiles | at most 12 um | 11.610 um | vmm-floorplan 0cbcb501 | 76517dd |
-| SLVT share per level | at most 35% | lane 39.8% (open) | lane-synth | b1fea0b |
-| lane insertion delay from its clock pin, SS | 350 ps | 186 to 239 ps, mean 211.8 ps | lane-route 3d380505, signoff lane.full | c322186 |
-| block insertion delay to any flop, SS | 595 ps | 617.6 ps (open: register tree skew 211 ps) | vmm-cts, runs/vmm_first_route_attempt.rst | aa97ddb |
-| lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane.full | c322186 |
-| lane static IR drop | 0.5% | 0.32% | signoff lane.full | c322186 |
-| lane DRC and routing | clean | 0 violations | signoff lane.full | c322186 |
-| top setup and hold after the clock tree, SS and FF | >= 0 | +16.7 ps, +6.7 ps (placement parasitics, not routed) | vmm-cts | aa97ddb |
-| top routing, static IR drop (1.5%) | no overflow, 1.5% | global route overflow 6,239 (open); IR not measured | vmm-route (stopped) | aa97ddb |
+| lane cells (estimate 26,000) | 52,000 planned, 1.5x at synthesis | 17,779 | lane-synth, signoff lane (whole) | 10dc038 |
+| top cells of its own (estimate 16,000) | 32,000 planned, 1.5x at synthesis | 19,195 after synthesis, 31,017 after the clock tree and repair | vmm-synth, vmm-cts 7f4fb040 | 1944b70 |
+| lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout on lane-route 3d380505 | 0f42ee1 |
+| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.91% after the clock tree | vmm-floorplan 63eed3bf, scripts/check_layout on vmm-cts | 1944b70 |
+| channels between tiles | at most 12 um | 11.610 um | scripts/check_layout | 1944b70 |
+| SLVT share per level | at most 35% | lane 32.6% (routed), top 5.8% (after the clock tree) | scripts/check_layout | 0f42ee1 |
+| bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout on the routed lane | 0f42ee1 |
+| lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps | scripts/sta_checks on lane-route 3d380505 | 0f42ee1 |
+| block insertion delay to any flop, SS | 595 ps | 589.4 ps at placement parasitics, 684.1 ps at global-route parasitics (open) | vmm-cts 7f4fb040, vmm-groute fc835483 | 6741bcf |
+| port registers' clock arrival, SS | 565 to 595 ps | top flip-flops 552.3 to 589.4 ps at placement parasitics; not measured extracted (open) | vmm-cts 7f4fb040 | 1944b70 |
+| lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) | 10dc038 |
+| lane static IR drop | 0.5% | 0.32% | signoff lane (whole) | 10dc038 |
+| lane DRC, LVS and routing | clean | SIGNOFF PASS | signoff lane (whole) | 10dc038 |
+| top setup and hold | >= 0 | +9.2 ps, -1.1 ps at placement parasitics; -133.8 ps, -61.2 ps at global route (open) | vmm-cts 7f4fb040, vmm-groute fc835483 | 6741bcf |
+| top routing | no overflow, clean | global route 0 overflow; detailed route 92 violations after ten rounds (open) | vmm-groute fc835483, vmm-route (stopped) | 6741bcf |
+| top static IR drop | 1.5% | not measured (needs the routed top) | | |
 
 Figures are copied from the run records in runs/. A figure with no run has not been measured.
 
