@@ -30,7 +30,7 @@ After round 10 the 92 were mostly shorts and spacing on M2 to M5 (12 shorts and 
 Timing at global route
 ----------------------
 
-With global-route parasitics the stage reads -133.8 ps of setup at SS and -61.2 ps of hold at FF, against +9.2 ps and -1.1 ps at placement parasitics after the clock tree. The clock's latest flip-flop moves from 589.4 to 684.1 ps at SS with the estimated routes, which is to be compared with the extracted figures. The worst setup paths run from u_collect.collect_4_reg in the middle of the south strip to the enables of the collect gate's copies in the north strip (-133.8 ps), which the gate split moved 100 to 250 um away from their enable, and from the broadcast to lane 7 (-75.3 ps).
+With global-route parasitics the stage reads -133.8 ps of setup at SS and -61.2 ps of hold at FF, against +9.2 ps and -1.1 ps at placement parasitics after the clock tree. The clock's latest flip-flop moves from 589.4 to 684.1 ps at SS with the estimated routes, which is to be compared with the extracted figures. The worst setup paths run from u_collect.collect_4_reg in the middle of the south strip to the enables of the collect gate's copies in the north strip (-133.8 ps), which the gate split moved 100 to 250 um away from their enable, and from the broadcast to lane 7 (-75.3 ps). On the first of them one INVx1 drives the enable of all eight copies, unbuffered, since the copies are made after placement's repair: the net takes 521 ps and the slow edge raises the gate's setup to 233 ps, while the gate's clock arrives 220 ps before the launching register's, as the gate sits ahead of its own leaf buffers. The gate split is to be followed by a repair of the enable nets.
 
 Not done
 --------
