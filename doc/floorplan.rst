@@ -454,6 +454,8 @@ Routing
 
 Signals route on M2 to M7 and the clock on M4 to M7. The tree's default rules come off before global routing, and every layer takes an adjustment of 0.10 rather than the platform's 0.25, because the wires across the middle of the south strip overflowed by 444 at 0.15 (runs/vmm_routing_congestion.rst). Global routing then has no overflow (vmm-groute fc835483).
 
+Fill goes in before detailed routing, which runs on eight threads and stops after ten rounds. The first routed top kept 92 violations at the north-east corner of SRAM 3, and with extracted parasitics its setup slack is -47.8 ps at SS and its hold slack -60.0 ps at FF, with the flip-flops' clock at 543.5 to 681.6 ps at SS (runs/vmm_first_signoff.rst). The clock comes out about 90 ps later than at placement parasitics, because its padding and leaf nets route on M2 to M4 through the middle of the south strip rather than on M5 as estimated.
+
 Power grid
 ~~~~~~~~~~
 

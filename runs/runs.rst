@@ -76,6 +76,16 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 92 after round 10
      - 53%
      - vmm_detailed_route.rst
+   * - vmm-route, signoff vmm (whole run)
+     - ae41ab0
+     - GDS, whole sign-off run (FAIL: equiv, rtl, crossings, routing, ir, drc, lvs, slack, clocks, electrical)
+     - -47.8 ps
+     - -0.701 ns (34 endpoints)
+     - -60.0 ps at FF, 755 endpoints
+     - 0
+     - 92 router violations, 15 DRC markers, 14 shorts
+     - 4,476.7 um2 of cells, 53.05%
+     - vmm_first_signoff.rst
    * - signoff lane (whole run)
      - 10dc038
      - SIGNOFF PASS, 26 checks

@@ -35,4 +35,4 @@ With global-route parasitics the stage reads -133.8 ps of setup at SS and -61.2 
 Not done
 --------
 
-No extraction, GDS or sign-off run of the top came from this run.
+No extraction, GDS or sign-off run of the top came from this run. The bounded run that followed is in runs/vmm_first_signoff.rst.

@@ -2,9 +2,9 @@
 
 Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vector unit, in ASAP7 at 900 MHz. Eight hardened lane tiles, each with a 52x52 radix-4 Booth multiplier and a 116-bit carry-save accumulator, sit in a row under a top level that sequences the work, broadcasts one limb a cycle to all lanes and collects results. Eight 256x64 SRAMs along the south edge hold the operands of four 4096-bit contexts, so that a context can be saved and restored between instructions without its operands leaving the block.
 
-<img src="runs/vmm_place.png" width="640" alt="top level after detailed placement: eight lane tiles, the SRAM row along the south edge and the sequencer between them">
+The design is not signed off. The lane is routed and its whole sign-off run gives SIGNOFF PASS (26 checks, figures in runs/signoff.csv), and the project's own checks pass on it. The top is routed with 92 router violations left at one corner of SRAM 3, streamed to GDS and run whole through sign-off, which gives SIGNOFF FAIL: 19 checks pass, and timing (setup -47.8 ps, hold -60.0 ps), clock slew and port skew, slew on one enable net, routing, DRC and LVS at that corner, static drop (3.7% against 1.5%), and the equivalence, RTL and crossing checks fail (runs/vmm_first_signoff.rst). Every miss stands in signoff/pending. RTL freeze is not declared.
 
-The design is not signed off. The lane is routed and its whole sign-off run gives SIGNOFF PASS (26 checks, figures in runs/signoff.csv), and the project's own checks pass on it. The top has a rebuilt clock tree that brings every flip-flop to 552 to 589 ps at SS at placement parasitics, and its global route has no overflow, but its first detailed route stopped at 92 violations, so the top has no routed database, GDS or whole sign-off run yet (runs/vmm_detailed_route.rst). Open items stand in signoff/pending.
+<img src="runs/vmm_route.png" width="640" alt="routed top level: eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
 ## Targets and measured results
 
@@ -15,19 +15,19 @@ The design is not signed off. The lane is routed and its whole sign-off run give
 | lane cells (estimate 26,000) | 52,000 planned, 1.5x at synthesis | 17,779 | lane-synth, signoff lane (whole) | 10dc038 |
 | top cells of its own (estimate 16,000) | 32,000 planned, 1.5x at synthesis | 19,195 after synthesis, 31,017 after the clock tree and repair | vmm-synth, vmm-cts 7f4fb040 | 1944b70 |
 | lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout on lane-route 3d380505 | 0f42ee1 |
-| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.91% after the clock tree | vmm-floorplan 63eed3bf, scripts/check_layout on vmm-cts | 1944b70 |
+| top utilization (all instances over core) | 52% | 52.01% at sizing, 53.05% routed | vmm-floorplan 63eed3bf, scripts/check_layout on vmm-route | ae41ab0 |
 | channels between tiles | at most 12 um | 11.610 um | scripts/check_layout | 1944b70 |
-| SLVT share per level | at most 35% | lane 32.6% (routed), top 5.8% (after the clock tree) | scripts/check_layout | 0f42ee1 |
+| SLVT share per level | at most 35% | lane 32.6%, top 5.6% (both routed) | scripts/check_layout | ae41ab0 |
 | bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout on the routed lane | 0f42ee1 |
 | lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps | scripts/sta_checks on lane-route 3d380505 | 0f42ee1 |
-| block insertion delay to any flop, SS | 595 ps | 589.4 ps at placement parasitics, 684.1 ps at global-route parasitics (open) | vmm-cts 7f4fb040, vmm-groute fc835483 | 6741bcf |
-| port registers' clock arrival, SS | 565 to 595 ps | top flip-flops 552.3 to 589.4 ps at placement parasitics; not measured extracted (open) | vmm-cts 7f4fb040 | 1944b70 |
+| block insertion delay to any flop, SS | 595 ps | 681.6 ps extracted, flat (open); 589.4 ps at placement parasitics | scripts/sta_checks on vmm-route, vmm-cts 7f4fb040 | ae41ab0 |
+| port registers' clock arrival, SS | 565 to 595 ps | 543.5 to 634.2 ps extracted, 959 of 1,060 outside (open) | scripts/sta_checks on vmm-route | ae41ab0 |
 | lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) | 10dc038 |
 | lane static IR drop | 0.5% | 0.32% | signoff lane (whole) | 10dc038 |
 | lane DRC, LVS and routing | clean | SIGNOFF PASS | signoff lane (whole) | 10dc038 |
-| top setup and hold | >= 0 | +9.2 ps, -1.1 ps at placement parasitics; -133.8 ps, -61.2 ps at global route (open) | vmm-cts 7f4fb040, vmm-groute fc835483 | 6741bcf |
-| top routing | no overflow, clean | global route 0 overflow; detailed route 92 violations after ten rounds (open) | vmm-groute fc835483, vmm-route (stopped) | 6741bcf |
-| top static IR drop | 1.5% | not measured (needs the routed top) | | |
+| top setup and hold, func and shift, SS and FF, extracted | >= 0 | setup -47.8 ps, hold -60.4 ps (open); flat across the tiles -84.6 ps, -60.4 ps | signoff vmm (whole), scripts/sta_checks | ae41ab0 |
+| top routing, DRC, LVS | clean | global route 0 overflow; 92 router violations, 15 DRC markers and 14 shorts at one corner of SRAM 3 (open) | vmm-groute fc835483, signoff vmm (whole) | ae41ab0 |
+| top static IR drop (bumps on a 50 um grid) | 1.5% | 3.15% VDD, 3.75% VSS (open) | signoff vmm (whole) | ae41ab0 |
 
 Figures are copied from the run records in runs/. A figure with no run has not been measured.
 
