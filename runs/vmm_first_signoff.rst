@@ -73,4 +73,5 @@ Causes and next steps
 - Hold repair ran only before routing, so the routed top keeps misses of up to 60 ps; flow/vmm/eco.tcl, written but not run, is the repair on the routed database.
 - The router's leftovers, the shorts and the DRC markers all sit at the corner of SRAM 3 now flush with tile 3's west edge, where the middle cluster meets the SRAM's pins.
 - The drop is worst at the SRAMs in the die's corners, where the bump grid leaves the M4 rails of the SRAMs far from a feed point.
-- The equivalence and RTL checks need the tiles' scan inputs listed as inserted, and the crossings entry for the resets in shift is to be dropped.
+- The equivalence and RTL checks compare the tiles' scan inputs, which layout rewires, and [[inserted]] takes ports only (an entry naming lanes*.u_lane/scan_in is refused as matching no port). The tiles are to take scan_in straight from the top's scan_in ports in the RTL, with the top's band stitched after the tile.
+- The crossings entry for the resets in shift matched nothing, since shift is not searched. It was dropped, and `signoff run --only crossings` on the same database then passes (6 of 6).

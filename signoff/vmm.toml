@@ -78,12 +78,6 @@ modes = ["func"]
 reason = "outside pins, each synchronized by two flip-flops in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the scan muxes feed every flip-flop, and no reset acts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.xfer_req_reg"]
 reason = "configuration request from ring_clk into a two-flip-flop synchronizer on clk"
