@@ -440,7 +440,7 @@ Rebuilding
     make handoff-selftest
     make signoff THREADS=8
 
-make handoff brings the tile and the top up to date through their abstract and netlist stages and then runs make handoff-views, which makes the workload's activity, the constraints and their checks, the timing and drop reports and the register placement check, each as a stage with its own stamp under build/handoff_work, and collects the views. make handoff-views alone collects the views of the builds as they stand. make handoff-selftest feeds the hand-off's checks three bad inputs, tests/cases/slice_map_bad.tsv, a generated SDC with one output delay 10 ps longer, and the project's own SDC, and fails unless each is refused. make signoff runs the whole sign-off and the project's own checks, and only SIGNOFF PASS from it counts.
+make handoff brings the tile and the top up to date through their abstract and netlist stages and then runs make handoff-views, which makes the workload's activity, the constraints and their checks, the timing and drop reports and the register placement check, each as a stage with its own stamp under build/handoff_work, and collects the views. make handoff-views alone collects the views of the builds as they stand. make handoff-selftest feeds the hand-off's checks three bad inputs, tests/cases/slice_map_bad.tsv, a generated SDC with one output delay 10 ps longer, and the project's own SDC, and fails unless each is refused. make signoff runs the whole sign-off and the project's own checks, each step as soon as its inputs are built and up to three at a time, and only SIGNOFF PASS from it counts.
 
 Open items
 ----------

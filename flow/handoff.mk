@@ -103,23 +103,64 @@ handoff-selftest:
 	@echo "handoff-selftest: every check refused its bad input"
 
 # every level from a clean checkout, the sign-off command on each and the project's own checks
-# every step runs, and the target fails at the end if any of them failed; only SIGNOFF PASS passes a level
-signoff: handoff
+# every step runs, each as soon as its inputs are built, and the target fails at the end if any of them failed;
+# only SIGNOFF PASS passes a level
+SIGNOFF_JOBS ?= 3
+STA_JOBS ?= 3
+SIGNOFF_STEPS := verdict-vmm handoff-step sta-step scan-step verdict-lane layout-lane layout-vmm flush-step xcheck-step
+STEPS := build/signoff/steps
+
+.PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+signoff:
+	@rm -rf $(STEPS)
+	@mkdir -p $(STEPS)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps || true
 	@failed=""; \
-	step() { local start=$$SECONDS; echo "== $$*"; "$$@" || failed+=" [$$*]"; echo "== $$((SECONDS - start)) s: $$*"; }; \
-	verdict() { signoff run signoff/$$1.toml -j $(THREADS) --out build/signoff/$$1 | tee build/signoff/$$1.log; \
-	  grep -q "^SIGNOFF PASS" build/signoff/$$1.log; }; \
-	mkdir -p build/signoff; \
-	step verdict lane; \
-	step verdict vmm; \
-	step $(MAKE) --no-print-directory check-layout-lane; \
-	step $(MAKE) --no-print-directory check-layout-vmm; \
-	step $(MAKE) --no-print-directory sta-checks; \
-	step $(MAKE) --no-print-directory lane-flush; \
-	step $(MAKE) --no-print-directory vmm-scan-shift; \
-	step sh tests/xcheck/run.sh; \
+	for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(STEPS)/$$step 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$step $$result"; \
+	  [[ $$result == pass ]] || failed+=" $$step"; \
+	done; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: every step passed"
+
+signoff-steps: $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+# a step records pass or fail and lets the others go on
+step = start=$$SECONDS; echo "== $(1) started"; \
+  if $(2); then echo pass > $(STEPS)/$(1); else echo fail > $(STEPS)/$(1); fi; \
+  echo "== $(1) $$(cat $(STEPS)/$(1)) after $$((SECONDS - start)) s"
+
+verdict = signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+  grep "^SIGNOFF" build/signoff/$(1).log; grep -q "^SIGNOFF PASS" build/signoff/$(1).log
+
+signoff-verdict-lane: lane-route
+	@$(call step,verdict-lane,{ $(call verdict,lane); })
+
+signoff-verdict-vmm: vmm-route lane-abstract
+	@$(call step,verdict-vmm,{ $(call verdict,vmm); })
+
+signoff-handoff-step: handoff
+	@echo pass > $(STEPS)/handoff-step
+
+signoff-layout-lane: lane-route
+	@$(call step,layout-lane,$(MAKE) --no-print-directory check-layout-lane)
+
+signoff-layout-vmm: vmm-route
+	@$(call step,layout-vmm,$(MAKE) --no-print-directory check-layout-vmm)
+
+signoff-sta-step: lane-abstract lane-netlist vmm-netlist
+	@$(call step,sta-step,$(MAKE) --no-print-directory sta-checks THREADS=$(STA_JOBS))
+
+signoff-flush-step: lane-route
+	@$(call step,flush-step,$(MAKE) --no-print-directory lane-flush)
+
+signoff-scan-step: vmm-route
+	@$(call step,scan-step,$(MAKE) --no-print-directory vmm-scan-shift)
+
+signoff-xcheck-step:
+	@$(call step,xcheck-step,sh tests/xcheck/run.sh)
 
 # the bumps' feed points on the top's M9 straps, for the sign-off's drop analysis
 vmm-bumps: vmm-floorplan
