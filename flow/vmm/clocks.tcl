@@ -78,13 +78,18 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# corners of a branch from the root to a pin: along the south strip, and for a pin above the tile row up the
-# nearest channel, since no buffer can stand over a tile
+# corners of a branch from the root to a pin: up from the root and along the south strip just above the srams,
+# and for a pin above the tile row up the nearest channel, since no buffer can stand over a tile
+# the branches ran along the core's bottom row once, where their buffers, clustered at like distances from the root
+# and far from both rails' bumps, set the block's worst drop
 proc branch_corners {root_x root_y x y} {
+  global sram
   set tiles [lmap inst [lane_tiles] { $inst getBBox }]
   set row_top [tcl::mathfunc::max {*}[lmap box $tiles { $box yMax }]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set spine [expr {[tcl::mathfunc::max {*}[lmap inst [instances_of $sram] { [$inst getBBox] yMax }]] + 6 * $dbu}]
   if {$y <= $row_top} {
-    return [list [list $root_x $root_y] [list $x $root_y] [list $x $y]]
+    return [list [list $root_x $root_y] [list $root_x $spine] [list $x $spine] [list $x $y]]
   }
   set core [[ord::get_db_block] getCoreArea]
   set edges [list [$core xMin]]
@@ -99,7 +104,7 @@ proc branch_corners {root_x root_y x y} {
       set best $middle
     }
   }
-  return [list [list $root_x $root_y] [list $best $root_y] [list $best $y] [list $x $y]]
+  return [list [list $root_x $root_y] [list $root_x $spine] [list $best $spine] [list $best $y] [list $x $y]]
 }
 
 # a point at a given distance along a path of corners
@@ -144,9 +149,16 @@ proc branch_from_root {pins} {
       set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     }
     set count [expr {max(1, int(ceil($length / double($step))))}]
+    set places {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend places [expr {$length * $index / double($count)}]
+    }
+    # and a last buffer just short of the pin, since from the last even step the sram pins saw a 100 ps edge
+    lappend places [expr {max(0, $length - 8 * $dbu)}]
+    incr count
     set net $source
     for {set index 0} {$index < $count} {incr index} {
-      lassign [along_path $corners [expr {$length * $index / double($count)}]] place_x place_y
+      lassign [along_path $corners [lindex $places $index]] place_x place_y
       set buffer [odb::dbInst_create $block $master clkbuf_branch_${name}_$index]
       $buffer setLocation $place_x $place_y
       $buffer setPlacementStatus PLACED
@@ -613,6 +625,74 @@ proc split_slow_leaves {limit {span_limit 1e9}} {
     incr split
   }
   puts "clock: $split leaf nets split by $added driver copies for a slew over $limit ps or a span over $span_limit um"
+}
+
+# a tree buffer whose loads lie far from it is moved towards them, to where its input wire and its longest output
+# wire are about as long; the builder left the west end's last buffers 150 um from their loads, next to their
+# driver, and their loads saw a 150 ps edge and came 50 ps late
+# the branches to the srams, tiles and gates, and the delay cells, keep their places
+proc centre_long_drivers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach pass {1 2 3} {
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[regexp {^(clkdelay_|delaybuf_|clkbuf_branch|clkbuf_gate_)} [$inst getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} continue
+      lassign [$driver getAvgXY] found x y
+      lassign [[$input getFirstOutput] getAvgXY] found source_x source_y
+      set far 0
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+        incr sum_x $load_x
+        incr sum_y $load_y
+        incr loads
+      }
+      if {$loads == 0 || $far <= $limit * $dbu} continue
+      set centre_x [expr {$sum_x / $loads}]
+      set centre_y [expr {$sum_y / $loads}]
+      # the point between driver and loads' centre where the wire in and the farthest wire out are about equal
+      set best ""
+      for {set step 0} {$step <= 20} {incr step} {
+        set share [expr {$step / 20.0}]
+        set try_x [expr {$source_x + $share * ($centre_x - $source_x)}]
+        set try_y [expr {$source_y + $share * ($centre_y - $source_y)}]
+        set longest [expr {abs($try_x - $source_x) + abs($try_y - $source_y)}]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          lassign [$iterm getAvgXY] found load_x load_y
+          set longest [expr {max($longest, abs($load_x - $try_x) + abs($load_y - $try_y))}]
+        }
+        if {$best eq "" || $longest < [lindex $best 0]} {
+          set best [list $longest $try_x $try_y]
+        }
+      }
+      lassign $best longest new_x new_y
+      set new_x [expr {int($new_x)}]
+      set new_y [expr {int($new_y)}]
+      if {abs($new_x - $x) + abs($new_y - $y) < 10 * $dbu} continue
+      lassign [$inst getLocation] left bottom
+      $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+    incr moved $count
+    if {$count == 0} break
+  }
+  puts "clock: $moved moves of tree buffers towards loads over $limit um away"
+  return $moved
 }
 
 # groups balanced again on global-route parasitics: the root line first, by what delay cells can no longer take

@@ -33,6 +33,37 @@ proc report_clock_slews {limit report} {
   }
   close $handle
 }
+# clk registers on the issue, operand and write-back port paths, and how many arrive outside 565 to 595 ps at SS
+proc report_port_registers {report} {
+  set clocked [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    dict set clocked [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set inputs [get_ports -filter "direction == input" {issue_* opnd_* wb_*}]
+  set outputs [get_ports -filter "direction == output" {issue_* opnd_* wb_*}]
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] \
+    [get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled]] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clocked $cell]} {
+      dict set found $cell [dict get $clocked $cell]
+    }
+  }
+  set late {}
+  set early {}
+  foreach pin [dict values $found] {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set outside [llength [lmap value $late { expr {$value < 565 || $value > 595 ? 1 : [continue]} }]]
+  set line [format "  port registers %d, at SS %.1f to %.1f ps with %d outside 565 to 595 ps, at FF %.1f to %.1f ps" \
+    [dict size $found] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $outside \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+}
 set report $out/groute_timing.txt
 file delete $report
 
@@ -78,6 +109,7 @@ report_sink_groups $groups $internal $report
 # leaf nets with a slow edge are split first, aiming 15 ps under the typical corner's clock-pin limit of 60 ps
 set sinks [clock_sinks [dict get $internal SS] 150]
 global_route -start_incremental
+centre_long_drivers 60
 split_slow_leaves 45
 detailed_placement
 global_route -end_incremental
@@ -127,6 +159,7 @@ report_corners repair $report
 report_insertion clk $corners $report
 report_sink_groups $groups $internal $report
 report_clock_slews 60 $report
+report_port_registers $report
 report_checks -path_delay max -group_path_count 5 > $out/groute_paths.txt
 report_checks -path_delay min -group_path_count 5 >> $out/groute_paths.txt
 write_guides $out/route.guide

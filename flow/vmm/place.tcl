@@ -36,6 +36,22 @@ foreach box [concat $tiles [list ""]] {
   }
 }
 
+# no cells along the srams' top edges and beside the top of their side edges, where the router left its last
+# violations on three tops: the middle cluster's wires turn round the sram corners there and reach its pins
+# soft, like the tiles' blockages, since the taps stand in them
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {int(4.32 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  set top [$box yMax]
+  foreach {west bottom east north} [list [expr {[$box xMin] - $margin}] $top [expr {[$box xMax] + $margin}] \
+    [expr {$top + $margin}] [expr {[$box xMin] - $margin}] [expr {$top - 2 * $margin}] [$box xMin] $top \
+    [$box xMax] [expr {$top - 2 * $margin}] [expr {[$box xMax] + $margin}] $top] {
+    [odb::dbBlockage_create $block $west $bottom $east $north] setSoft
+  }
+}
+
 # a site of padding each side keeps room for the clock tree's and hold repair's buffers among the registers
 set_placement_padding -global -left 1 -right 1
 global_placement -density $place_density -timing_driven -routability_driven

@@ -1,0 +1,64 @@
+Top: fourth routed database
+===========================
+
+The fourth top takes up the third one's misses (runs/vmm_third_route.rst) at their causes in the clock tree and the placement. It was judged at global routing in a build of its own and is then rebuilt from a clean clone by make signoff, which routes it.
+
+Causes read from the third top's flow
+-------------------------------------
+
+The latest flip-flops at global routing (622.0 ps at SS against 595 ps) sat at the west end, above SRAM 0, in the leaf groups of wire repeaters. Tracing their clock paths on the global-route database showed where the time went::
+
+    clkbuf_5_9_0_clk_regs    BUFx12f   (121.9, 3.4)   arrival 440.3 ps
+    wire11432                BUFx16f   (115.8, 6.6)   arrival 465.2 ps, 8 loads over 105 x 66 um
+    clkbuf_6_19__f_clk_regs  BUFx12    (109.4, 9.9)   arrival 502.5 ps, 2 loads 150 um away
+    wire11436                BUFx12f   (17.9, 67.9)   arrival 595.8 ps, slew 152.3 ps
+
+The tree builder had left six last-level buffers (clkbuf_6_16 to clkbuf_6_23) together at (110, 10), next to their driver and about 150 um from their loads, so that one BUFx12 drove each 150 um wire. The same nets carried the worst clock-pin slews (148 to 169 ps). The next worst pins were the SRAM clock pins, about 50 um from the last repeater of their branches (around 100 ps), and the branches to the SRAMs and tiles all ran along the core's bottom row, where the third top's worst drop lay at their clustered buffers.
+
+Changes
+-------
+
+- A tree buffer whose farthest load lies more than 60 um away is moved towards its loads, to where its input wire and its longest output wire are about as long (flow/vmm/clocks.tcl, centre_long_drivers), after the tree is built and again at global routing.
+- The branches to the SRAMs, tiles and north-strip gates climb from the root to a row 6 um above the SRAMs and run along it, and each ends with a repeater 8 um short of its pin.
+- Soft placement blockages keep logic out of a band 4.32 um wide along each SRAM's top edge and beside the top 8.64 um of its side edges, where the router's leftovers lay on all three tops.
+- The global-route report counts the port registers outside the 565 to 595 ps window at SS.
+
+Global routing
+--------------
+
+Both columns are global-route databases of the same netlist, floorplan and tile views, read by the stage's own report (build/vmm/groute_timing.txt). The first is the flow of fe2818e, the second the flow of this commit, run on four threads in a build of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow of fe2818e
+     - this flow
+   * - overflow
+     - 0
+     - 0
+   * - setup at SS, hold at FF
+     - +20.7 ps, -1.1 ps
+     - +8.9 ps, -0.6 ps
+   * - flip-flops at SS
+     - 560.8 to 622.0 ps
+     - 554.7 to 593.7 ps
+   * - flip-flops at FF
+     - 281.5 to 349.6 ps
+     - 272.7 to 318.5 ps
+   * - SRAM clock pins at SS
+     - 417.2 to 434.0 ps
+     - 420.4 to 430.8 ps
+   * - port registers at SS
+     - not counted
+     - 563.3 to 583.4 ps, 21 of 1,060 outside 565 to 595 ps
+   * - clock pins over 60 ps at SS or FF
+     - 148, worst 169.0 ps
+     - 57, worst 119.6 ps
+   * - hold buffers
+     - 1,405
+     - 1,488
+
+At the tree stage the moves took 34 buffers towards their loads, and the flip-flops spread over 38 ps at SS instead of 63 ps. The latest group before padding is now the branch to tile 0, at 523.6 ps. The clock pins still over 60 ps are mostly the roots of the gated trees of the row buffers, beside SRAM 3's pin corner (up to 120 ps into the heads of their delay chains), and three root-level nets of about 70 um.
+
+Not yet judged: the drop, which needs a routed database (the sign-off's ir stops on the global-route database with "extraction found no routed net"), and whether detailed routing now ends at zero at the SRAM corners.
