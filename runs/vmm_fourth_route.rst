@@ -62,3 +62,5 @@ Both columns are global-route databases of the same netlist, floorplan and tile 
 At the tree stage the moves took 34 buffers towards their loads, and the flip-flops spread over 38 ps at SS instead of 63 ps. The latest group before padding is now the branch to tile 0, at 523.6 ps. The clock pins still over 60 ps are mostly the roots of the gated trees of the row buffers, beside SRAM 3's pin corner (up to 120 ps into the heads of their delay chains), and three root-level nets of about 70 um.
 
 Not yet judged: the drop, which needs a routed database (the sign-off's ir stops on the global-route database with "extraction found no routed net"), and whether detailed routing now ends at zero at the SRAM corners.
+
+Tried and left out: sizing up every tree buffer whose slowest load saw more than 55 ps at SS, in each balancing round at global routing (BUFx12 to BUFx16f, BUFx2 to BUFx4f, and so on). It sized up 15 buffers in four rounds, but the balancing no longer settled (over 100 delay cells added in every round) and the latest flip-flop came to 758.8 ps at SS, so the run was stopped and the step is not in the flow.
