@@ -198,7 +198,7 @@ The port budgets count from the clock's mean arrival at the block's registers, w
 
 Each generated SDC names the register from which its port delays count and its arrival at that corner, in a comment above each port delay. The timing reports give the arrival at all port registers, at the tiles' clock pins and at the SRAMs' clock pins, early and late at SS and FF.
 
-Figures from the run record runs/vmm_third_route.rst, on the third routed top after its ECO (SRAM pins and tiles from the flow's extracted report, port registers from flat timing):
+Figures from the release run (runs/release_1_0.rst, with the causes in runs/vmm_fourth_route.rst), on the fourth routed top after its ECO (SRAM pins and tiles from the flow's extracted report, port registers from flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +207,16 @@ Figures from the run record runs/vmm_third_route.rst, on the third routed top af
      - arrival at SS
      - arrival at FF
    * - port registers
-     - 524.9 to 588.8 ps, 759 of 1,060 outside 565 to 595 ps
-     - 264.2 to 315.4 ps, 97 outside 262.3 to 292.3 ps
+     - 522.8 to 577.9 ps, 784 of 1,060 outside 565 to 595 ps
+     - 266.5 to 306.4 ps, 194 outside 261.5 to 291.5 ps
    * - SRAM clock pins
-     - 467.3 to 485.5 ps
-     - 247.2 to 261.1 ps
+     - 411.5 to 421.5 ps
+     - 206.7 to 225.6 ps
    * - tiles' latest flip-flops
-     - 555.4 to 572.9 ps
-     - 273.0 to 291.4 ps
+     - 563.0 to 579.9 ps
+     - 273.7 to 290.0 ps
 
-The SRAMs are clocked about 80 ps before the flip-flops at SS on purpose, so that their inputs' 50 ps hold time needs fewer buffers.
+The SRAMs are clocked about 150 ps before the flip-flops at SS on purpose, so that their inputs' 50 ps hold time needs no buffers.
 
 These arrivals are open (signoff/pending). The window is the one that the neighbours must meet, and the spread is what the block still has to close.
 
@@ -418,7 +418,7 @@ flow/handoff/ir.tcl analyses each rail with OpenROAD's analyze_power_grid at SS 
    * - a cell inside a tile
      - 2% in all, the top's share and the tile's own
 
-The reports give the power by group, the worst drop and its share of the supply on each rail, and the ten worst cells. Figures of the project's sign-off, from the run records: the tile dropped 0.32% at 6.52 mW on the workload (runs/lane_route_signoff.rst), and the third routed top dropped 1.639% on VDD and 1.675% on VSS, both over the top's 1.5%, worst at the SRAM clock branches' buffers along the die's south edge (runs/vmm_third_route.rst).
+The reports give the power by group, the worst drop and its share of the supply on each rail, and the ten worst cells. Figures of the project's sign-off, from the run records: the tile dropped 0.32% at 6.52 mW on the workload (runs/lane_route_signoff.rst), and the fourth routed top, in the release run, dropped 1.547% on VSS, over the top's 1.5%, at the SRAM of lane 0, while VDD passed (runs/release_1_0.rst). The hand-off's own drop reports, with the workload's activity at each corner, read VDD 1.20% and VSS 1.80% at SS, and VDD 1.16% and VSS 1.31% at FF.
 
 Register placement
 ------------------
@@ -445,4 +445,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open: slack, clock arrival, electrical checks, routing, LVS, DRC, static drop, insertion delay, port register arrival and flat timing on the top. The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top: hold slack, the clock slew at register pins, electrical checks, static drop, insertion delay, port register arrival, flat timing and the clock-tree slew. The router's 2,597 violations after the ECO are open as well, though the sign-off's DRC, which draws 173 of the die's 864 windows, passes and so has no row for them (runs/vmm_fourth_route.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.

@@ -1,5 +1,23 @@
-Hand-off views of the third routed top
-======================================
+Hand-off views
+==============
+
+Release run
+-----------
+
+In the release run (runs/release_1_0.rst), make signoff built the hand-off from a clean clone of commit 1bc68cb, on the routed lane (lane-route 3d380505) and the fourth routed top after its ECO (vmm-route 18b83980, vmm-eco 82906831). The manifest marks the commit dirty, because the top's placement stage copies its picture over runs/vmm_place.png::
+
+    collect: 46 files in build/handoff, commit 1bc68cb-dirty
+    sdc check: build/handoff_work/sdc/vmm_func_SS.sdc reads cleanly, 1101 ports and the worst slacks agree within 0.001 ps
+    VDD drop 7.55 mV, 1.200% of 0.63 V, limit 1.5%: within
+    VSS drop 11.30 mV, 1.800% of 0.63 V, limit 1.5%: over
+    VDD drop 8.94 mV, 1.160% of 0.77 V, limit 1.5%: within
+    VSS drop 10.10 mV, 1.310% of 0.77 V, limit 1.5%: within
+    slices check: 681 registers where the flow's slice stage placed them
+
+The top's timing reports read setup +1.0 ps and hold -1.7 ps (two endpoints) in func at SS, setup +235.7 ps and hold +1.8 ps in func at FF, and hold +21.8 ps (SS) and +5.0 ps (FF) in shift, the same worst slacks as the sign-off run. The drop at SS with the workload's activity is over the top's 1.5% on VSS. The lane rebuilt from the same inputs (lane-route 3d380505) and its sign-off figures match the recorded ones, so its reports are those of the third top's hand-off below.
+
+Third routed top
+----------------
 
 make handoff ran on the routed lane (lane-route 3d380505) and the third routed top after its ECO (vmm-route 104bf521), with the tree at commit 31b891f plus the README and run-record edits that came after it, so the manifest marks the commit dirty. It wrote 46 files into build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF under three corner names, a stand-alone SDC for each mode and corner, timing and drop reports, and the register placement script with its map, for both levels::
 

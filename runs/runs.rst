@@ -176,3 +176,23 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 
      - 
      - resumed_pass_timing.rst
+   * - vmm-cts, vmm-groute (build of its own, four threads)
+     - 1bc68cb
+     - global route
+     - +8.9 ps, global-route parasitics, propagated clock
+     - 0
+     - -0.6 ps at FF
+     - 0
+     - 
+     - 
+     - vmm_fourth_route.rst
+   * - make signoff from a clean clone: lane-route 3d380505, vmm-groute 85bd02e1, vmm-route 18b83980, vmm-eco 82906831, signoff lane and vmm (whole runs)
+     - 1bc68cb
+     - GDS, hand-off, whole sign-off runs (lane PASS, vmm FAIL on hold; open: ir, clocks, electrical)
+     - +1.0 ps, extracted, after the ECO (-8.7 ps before it)
+     - 0
+     - -1.7 ps at SS in sign-off, -0.9 ps at FF in the flow's report
+     - 0
+     - 0 router violations before the ECO, 2,597 after it; sign-off DRC and LVS pass
+     - 4,147.4 um2 of cells, 52.65% of all instances
+     - release_1_0.rst, vmm_fourth_route.rst

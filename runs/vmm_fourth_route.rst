@@ -61,6 +61,48 @@ Both columns are global-route databases of the same netlist, floorplan and tile 
 
 At the tree stage the moves took 34 buffers towards their loads, and the flip-flops spread over 38 ps at SS instead of 63 ps. The latest group before padding is now the branch to tile 0, at 523.6 ps. The clock pins still over 60 ps are mostly the roots of the gated trees of the row buffers, beside SRAM 3's pin corner (up to 120 ps into the heads of their delay chains), and three root-level nets of about 70 um.
 
-Not yet judged: the drop, which needs a routed database (the sign-off's ir stops on the global-route database with "extraction found no routed net"), and whether detailed routing now ends at zero at the SRAM corners.
+The drop could not be judged here, since it needs a routed database: the sign-off's ir stops on the global-route database with "extraction found no routed net".
+
+The clean rebuild by make signoff (commit 1bc68cb, eight threads) reproduced these figures at global routing (vmm-groute 85bd02e1), except that 20 port registers lay outside the window, not 21.
+
+Detailed routing
+----------------
+
+Detailed routing (vmm-route 18b83980, eight threads) ended at zero violations by itself, after nine of its ten rounds, in 45 minutes with a peak of 28.7 GB::
+
+    violations by round: 18238 4155 3729 287 24 11 10 10 0
+
+On the three earlier tops it had left 29 to 92 violations at SRAM 3's corners. Setup read -8.7 ps at SS and hold -14.4 ps at FF on the extracted parasitics, before the ECO.
+
+The extracted clock arrivals spread further than the global-route ones (523.0 to 603.7 ps at SS against 554.7 to 593.7 ps). Comparing each flip-flop's arrival on the two parasitics (same netlist, SS only) gives a mean shift of -2.9 ps, but two groups move far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf groups
+     - global route
+     - extracted
+     - shift
+   * - write-back registers under the collect gates of lanes 4 to 7, at the end of branches up to 421 um long to the north strip
+     - about 574 ps
+     - 523.5 to 530 ps
+     - -36 to -50 ps
+   * - row-buffer registers of the middle cluster, beside SRAMs 3 and 4
+     - 570 to 577 ps
+     - 588 to 601 ps
+     - +9 to +18 ps
+
+The long branches are faster once extracted than the global-route estimate takes them, and the middle cluster's short leaf nets are slower, where the router detours round the SRAM corners. The write-back registers launch the wb_data outputs, so they are port registers, and the latest flip-flops are in the middle cluster's groups, so the window and the latest flip-flop miss by what the shifts add. Balancing at global routing leaves the clock within 575 plus or minus 20 ps there, and a margin for these shifts would need to be taken per group, not across the block.
 
 Tried and left out: sizing up every tree buffer whose slowest load saw more than 55 ps at SS, in each balancing round at global routing (BUFx12 to BUFx16f, BUFx2 to BUFx4f, and so on). It sized up 15 buffers in four rounds, but the balancing no longer settled (over 100 delay cells added in every round) and the latest flip-flop came to 758.8 ps at SS, so the run was stopped and the step is not in the flow.
+
+ECO
+---
+
+The ECO (flow/vmm/eco.tcl, unchanged since the third top) repaired on the extracted parasitics: 57 buffers on 72 slew violations, one cell sized for setup and 305 hold buffers on 256 endpoints, 250 of them on input-port paths (1,008 port-path hold buffers in all). It routed 722 nets again. The router stopped twice with DRT-1231 on scan-enable pins of unchanged flip-flops (u_collect.keep_2_reg/SE, u_row_buffers.buffers[3].srams[6].digit[24]_reg/SE), and the third attempt ran its 20 rounds but stalled::
+
+    violations by round: 6072 2814 2720 2600 2597 2597 ... 2597
+
+The 2,597 leftovers are 1,212 shorts, 865 end-of-line keep-outs and the rest spacing, on M2 to M6, most of them in the middle cluster round SRAMs 3 and 4 (x 160 to 260 um, y 0 to 80 um) and along the core's bottom rows, where the input-port hold buffers went. Timing after the ECO: setup +1.0 ps at SS, hold -0.9 ps at FF, latest flip-flop 601.8 ps.
+
+So detailed routing now ends clean by itself, and the ECO's incremental reroute is what breaks it, as on the third top (29 before, 159 after) but much worse. The routed database before the ECO has zero violations and misses only setup by 8.7 ps and hold by 14.4 ps.

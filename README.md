@@ -4,38 +4,38 @@ Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vec
 
 The planned size is corrected from the first estimate: each lane synthesizes to 17,779 cells at a 52-bit digit, the widest that the requirements accept, so a lane is planned at about 18,000 cells rather than 26,000 and the block at about 162,000 synthesized cells rather than 224,000. No logic is added to fill the estimate and no function is cut. The cell ceilings are 36,000 a lane and 32,000 for the top's own cells, and the outlines are fixed at 45.846 by 91.692 um for the lane and 473.958 by 179.820 um for the top.
 
-The design is not signed off, and release 1.0 has not been made: `make signoff` has not yet run from a clean clone. The lane is routed, its whole sign-off run gives SIGNOFF PASS (27 checks, figures in runs/signoff.csv) and so does `signoff run --release` on it (28 checks), and the project's own checks pass on it. The top has been routed a third time (runs/vmm_third_route.rst), with its scan chains reordered along the clock tree, the SRAMs clocked 80 ps early, hold repair once at global routing (2,207 hold buffers, 9,320 on the second top), an ECO that leaves the clock alone, and tile views that state their input edge. Its whole sign-off run gives SIGNOFF OPEN (26 checks pass; ir, clocks and electrical are open, figures in runs/signoff.csv): setup and hold pass in both modes at every corner, and equivalence, RTL, crossings, structure, gate-level simulation, mutants, coverage, routing, LVS and DRC (on the 173 of 864 windows that the command draws) pass. Open are the static drop (VDD 1.639%, VSS 1.675% against 1.5%, at the SRAM clock branches on the south edge), the clock slew at three register clock pins at TT (63.7 ps against 60 ps), and 103 pins over their slew limit, most behind one tie cell that drives seven tiles. Of the project's own checks the layout checks and the scan shift through all nine chains pass. Flat timing passes except one input port's hold at SS (-2.2 ps), and the latest flip-flop (666.3 ps against 595 ps), the port registers' window and the clock-tree slew at 60 ps miss. The router leaves its violations at the top edge of SRAM 3 (29 before the ECO, 159 after it). Every miss stands in signoff/pending with its figure and cause. The third top's databases come from commit cfb2b80; the flow on main since fe2818e carries the changes for the next run, judged so far only at global routing (a tie cell per constant load, SRAMs 150 ps early, no clock repeaters at global routing), where the latest flip-flop came to 622.0 ps and no SRAM pin needed a hold buffer. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+Release 1.0 is commit 1bc68cb. From a clean clone of it, `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views in 3 h 25 min and ran the sign-off and the project's own checks (runs/release_1_0.rst). The design is not signed off: the lane gives SIGNOFF PASS, also with `signoff run --release`, but the top gives SIGNOFF FAIL, on a hold miss of 1.7 ps at SS on two SRAM read paths, with the drop (VSS 1.547% against 1.5%), the clock slew at two register pins at TT (68.5 ps against 60 ps) and 84 pins over their slew limit open. Of the project's own checks the layout targets of both levels, the scan shifts of the tile and of all nine chains of the top, the four-state reset check and the hand-off pass. Flat timing misses hold by 1.7 ps at SS and 0.7 ps at FF, the latest flip-flop arrives at 601.8 ps against 595 ps, 784 of 1,060 port registers lie outside their window at SS, and 64 clock-tree pins are over 60 ps at SS. Detailed routing of the fourth top ended at zero violations by itself, but the post-route ECO's reroute left 2,597, which the sign-off's DRC, drawing 173 of 864 windows, did not meet. Every miss stands in signoff/pending with its figure and cause, and runs/vmm_fourth_route.rst gives the causes that were found. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
-<img src="runs/vmm_route.png" width="640" alt="routed top level: eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
+<img src="runs/vmm_route.png" width="640" alt="routed top level of release 1.0: eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
-|---|---|---|---|---|
-| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run, signoff lane (whole) | 10dc038 |
-| multiplier digit width | 26 to 52 bits | 52 | lane-synth | b1fea0b |
-| lane cells (planned about 18,000, corrected from the first estimate of 26,000) | at most 36,000 | 17,779 | lane-synth, signoff lane (whole) | 10dc038 |
-| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,404 in the final layout without fill and decap | vmm-synth, scripts/check_layout on vmm-route 104bf521 | cfb2b80 |
-| lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout on lane-route 3d380505 | 0f42ee1 |
-| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.68% routed | vmm-floorplan 9578cbc3, scripts/check_layout on vmm-route 104bf521 | cfb2b80 |
-| channels between tiles | at most 12 um | 11.610 um | scripts/check_layout | 1944b70 |
-| SLVT share per level | at most 35% | lane 32.6%, top 6.9% (both routed) | scripts/check_layout | 0f42ee1, cfb2b80 |
-| bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout on the routed lane | 0f42ee1 |
-| lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps | scripts/sta_checks on lane-route 3d380505 | 0f42ee1 |
-| block insertion delay to any flop, SS | 595 ps | 666.3 ps extracted, flat, on the third routed top (open; 622.8 ps on the second top is the best so far) | scripts/sta_checks on vmm-route 104bf521 | cfb2b80 |
-| port registers' clock arrival, SS and FF | 565 to 595 ps at SS | 524.9 to 588.8 ps, 759 of 1,060 outside at SS, 97 outside at FF (open) | scripts/sta_checks on vmm-route 104bf521 | cfb2b80 |
-| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 63.7 ps, 3 of 5,210 pins over at TT; own check: 123 tree pins over at SS, worst 167.6 ps (open) | signoff vmm (whole), scripts/sta_checks on vmm-route 104bf521 | cfb2b80 |
-| scan shift through all nine chains of the top | pass | pass, 1,187 s of simulation | make vmm-scan-shift on vmm-route 104bf521 | cfb2b80 |
-| lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) | 10dc038 |
-| lane static IR drop | 0.5% | 0.32% | signoff lane (whole) | 10dc038 |
-| lane DRC, LVS and routing | clean | SIGNOFF PASS | signoff lane (whole) | 10dc038 |
-| top setup and hold, func and shift, SS and FF, extracted | >= 0 | pass in sign-off; flat across the tiles setup +7.1 ps, hold -2.2 ps at SS func on one input port (open) | signoff vmm (whole), scripts/sta_checks on vmm-route 104bf521 | cfb2b80 |
-| top routing, DRC, LVS | clean | global route 0 overflow; router left 29 violations at SRAM 3's top edge, 159 after the ECO; sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute 295ea67f, vmm-route 104bf521, signoff vmm (whole) | cfb2b80 |
-| top slew, capacitance and fanout | within the Liberty and tile limits | 103 pins over at SS, worst lanes 0 to 6's bcast_fold at 1.01 ns, a tie cell driving seven tiles (open) | signoff vmm (whole) | cfb2b80 |
-| top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 1.639%, VSS 1.675% at SRAM clock branch buffers on the south edge (open) | signoff vmm (whole) | cfb2b80 |
-| top equivalence, RTL, crossings, structure, gate-level simulation, mutants | pass | PASS | signoff vmm (whole) | cfb2b80 |
+| --- | --- | --- | --- | --- |
+| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run in signoff lane and vmm (whole) | 1bc68cb |
+| multiplier digit width | 26 to 52 bits | 52 | lane-synth | 1bc68cb |
+| lane cells (planned about 18,000, corrected from the first estimate of 26,000) | at most 36,000 | 17,779 | lane-synth, signoff lane (whole) | 1bc68cb |
+| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,081 in the final layout without fill and decap | vmm-synth, scripts/check_layout on vmm-eco 82906831 | 1bc68cb |
+| lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout on lane-route 3d380505 | 1bc68cb |
+| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.65% routed | vmm-floorplan 9578cbc3, scripts/check_layout on vmm-eco 82906831 | 1bc68cb |
+| channels between tiles | at most 12 um | 11.610 um | scripts/check_layout on vmm-eco 82906831 | 1bc68cb |
+| SLVT share per level | at most 35% | lane 32.6%, top 6.8% (both routed) | scripts/check_layout | 1bc68cb |
+| bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout on lane-route 3d380505, slices check of make handoff | 1bc68cb |
+| lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps alone, 209.2 ps at most in flat timing | scripts/sta_checks | 1bc68cb |
+| block insertion delay to any flop, SS | 595 ps | 601.8 ps extracted, flat (open; 622.0 ps at global routing on the flow before, 666.3 ps on the third top) | scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
+| port registers' clock arrival, SS and FF | 565 to 595 ps at SS | 522.8 to 577.9 ps, 784 of 1,060 outside at SS, 194 outside at FF (open; 20 outside at global routing) | scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
+| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 68.5 ps, 2 of 5,210 pins over at TT; own check: 64 tree pins over at SS, worst 113.7 ps (open) | signoff vmm (whole), scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
+| scan shift through all nine chains of the top | pass | pass, 2,000 s of simulation | make vmm-scan-shift on vmm-eco 82906831 | 1bc68cb |
+| lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) | 1bc68cb |
+| lane static IR drop | 0.5% | VDD 0.316%, VSS 0.239% | signoff lane (whole) | 1bc68cb |
+| lane DRC, LVS and routing | clean | SIGNOFF PASS, also with --release | signoff lane (whole and --release) | 1bc68cb |
+| top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +1.0 ps, hold -1.7 ps at SS on two SRAM read paths (open); flat across the tiles: hold -1.7 ps at SS and -0.7 ps at FF in func (open), shift passes | signoff vmm (whole), scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
+| top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 0 violations; 2,597 router violations after the ECO (open); sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute 85bd02e1, vmm-route 18b83980, vmm-eco 82906831, signoff vmm (whole) | 1bc68cb |
+| top slew, capacitance and fanout | within the Liberty and tile limits | 84 pins over at SS, worst 0.634 ns against 0.32 ns (open) | signoff vmm (whole) | 1bc68cb |
+| top static IR drop (bumps on a 50 um grid) | 1.5% | VDD within, VSS 1.547% at the SRAM of lane 0 (open) | signoff vmm (whole) | 1bc68cb |
+| top equivalence, RTL, crossings, structure, gate-level simulation, mutants | pass | PASS | signoff vmm (whole) | 1bc68cb |
 
-Figures are copied from the run records in runs/. A figure with no run has not been measured.
+Figures come from the release run (runs/release_1_0.rst), in which make signoff rebuilt every database from a clean clone of commit 1bc68cb, and are copied from its reports. A figure with no run has not been measured.
 
 ## Layout of the repository
 
