@@ -111,7 +111,11 @@ Against the third top
 
 The clean rebuild gave the same figures as the builds that judged these changes at global routing (vmm-groute 85bd02e1 against the build of its own in runs/vmm_fourth_route.rst), so the stages repeat at a fixed thread count.
 
-What was not run
-----------------
+Release bars and the record
+---------------------------
 
-`signoff run signoff/vmm.toml --release` ran in the same clone after make signoff, and can only fail while the top has open items; its verdict is in runs/runs.rst. The figures of the top's whole run were written to runs/signoff.csv by a separate run with --record on the same databases, since the command refuses --record together with --release.
+`signoff run signoff/vmm.toml --release` ran in the same clone after make signoff (-j 4, 2,663 s) and failed, as it must while the top has open items, since the release bars fail an open item::
+
+    SIGNOFF FAIL vmm (not signed off): 25 passed; failed: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The command refuses --record together with --release ("write it in a run of your own"), so the top's figures were written to runs/signoff.csv by a further whole run with --record on the same databases. That run (-j 6, 2,101 s) gave the same verdict, with the record check not applicable since it writes the record.

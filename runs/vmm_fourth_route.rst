@@ -106,3 +106,5 @@ The ECO (flow/vmm/eco.tcl, unchanged since the third top) repaired on the extrac
 The 2,597 leftovers are 1,212 shorts, 865 end-of-line keep-outs and the rest spacing, on M2 to M6, most of them in the middle cluster round SRAMs 3 and 4 (x 160 to 260 um, y 0 to 80 um) and along the core's bottom rows, where the input-port hold buffers went. Timing after the ECO: setup +1.0 ps at SS, hold -0.9 ps at FF, latest flip-flop 601.8 ps.
 
 So detailed routing now ends clean by itself, and the ECO's incremental reroute is what breaks it, as on the third top (29 before, 159 after) but much worse. The routed database before the ECO has zero violations and misses only setup by 8.7 ps and hold by 14.4 ps.
+
+An ECO that keeps the same netlist edits but destroys every signal wire and routes the whole top again from its guides, which the router finished cleanly in the route stage, was tried on a copy of the routed database (four to eight threads, beside the release run's sign-off steps). Its first attempt followed the route stage's course (18,277, 4,105, then 3,457 at 80% of the third round) until the kernel's out-of-memory killer stopped it, with the sign-off steps taking the rest of the memory. A second attempt was stopped in its second round for lack of time in the session. It is not judged, and it is not in the flow.

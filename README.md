@@ -4,7 +4,7 @@ Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vec
 
 The planned size is corrected from the first estimate: each lane synthesizes to 17,779 cells at a 52-bit digit, the widest that the requirements accept, so a lane is planned at about 18,000 cells rather than 26,000 and the block at about 162,000 synthesized cells rather than 224,000. No logic is added to fill the estimate and no function is cut. The cell ceilings are 36,000 a lane and 32,000 for the top's own cells, and the outlines are fixed at 45.846 by 91.692 um for the lane and 473.958 by 179.820 um for the top.
 
-Release 1.0 is commit 1bc68cb. From a clean clone of it, `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views in 3 h 25 min and ran the sign-off and the project's own checks (runs/release_1_0.rst). The design is not signed off: the lane gives SIGNOFF PASS, also with `signoff run --release`, but the top gives SIGNOFF FAIL, on a hold miss of 1.7 ps at SS on two SRAM read paths, with the drop (VSS 1.547% against 1.5%), the clock slew at two register pins at TT (68.5 ps against 60 ps) and 84 pins over their slew limit open. Of the project's own checks the layout targets of both levels, the scan shifts of the tile and of all nine chains of the top, the four-state reset check and the hand-off pass. Flat timing misses hold by 1.7 ps at SS and 0.7 ps at FF, the latest flip-flop arrives at 601.8 ps against 595 ps, 784 of 1,060 port registers lie outside their window at SS, and 64 clock-tree pins are over 60 ps at SS. Detailed routing of the fourth top ended at zero violations by itself, but the post-route ECO's reroute left 2,597, which the sign-off's DRC, drawing 173 of 864 windows, did not meet. Every miss stands in signoff/pending with its figure and cause, and runs/vmm_fourth_route.rst gives the causes that were found. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+Release 1.0 is commit 1bc68cb. From a clean clone of it, `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views in 3 h 25 min and ran the sign-off and the project's own checks (runs/release_1_0.rst). The design is not signed off: the lane gives SIGNOFF PASS, also with `signoff run --release`, but the top gives SIGNOFF FAIL, on a hold miss of 1.7 ps at SS on two SRAM read paths, with the drop (VSS 1.547% against 1.5%), the clock slew at two register pins at TT (68.5 ps against 60 ps) and 84 pins over their slew limit open. With `signoff run --release`, which fails every open item, the top gives SIGNOFF FAIL on the same four checks. Of the project's own checks the layout targets of both levels, the scan shifts of the tile and of all nine chains of the top, the four-state reset check and the hand-off pass. Flat timing misses hold by 1.7 ps at SS and 0.7 ps at FF, the latest flip-flop arrives at 601.8 ps against 595 ps, 784 of 1,060 port registers lie outside their window at SS, and 64 clock-tree pins are over 60 ps at SS. Detailed routing of the fourth top ended at zero violations by itself, but the post-route ECO's reroute left 2,597, which the sign-off's DRC, drawing 173 of 864 windows, did not meet. Every miss stands in signoff/pending with its figure and cause, and runs/vmm_fourth_route.rst gives the causes that were found. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
 <img src="runs/vmm_route.png" width="640" alt="routed top level of release 1.0: eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
