@@ -29,9 +29,16 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # srams: their M4 rails meet M5 straps every 1.08 um, since with a strap pair every 5.4 um the corner srams read
 # 5 mV more on VSS than the grid beside them, along their thin M4 rails
+# and M7 straps every 2.7 um take the current down from M8 over the whole sram: with only the mesh's pair every
+# 10.8 um, the sram in the die's south-west corner read 10.8 mV on VSS (1.55%), 1.5 to 2 mV more than the cells
+# beside it, spread along the M6 straps; these straps brought it to 9.6 mV (1.38%) on the same layout. Signal
+# wires used about 2% of M7 over the srams
 define_pdn_grid -name srams -macro -cells $sram -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
