@@ -6,6 +6,7 @@ source flow/vmm/setup.tcl
 source flow/vmm/chains.tcl
 source flow/vmm/clocks.tcl
 source flow/vmm/holds.tcl
+source flow/vmm/trim.tcl
 set out $::env(OUT)
 set_thread_count $threads
 set report $out/eco_timing.txt
@@ -31,11 +32,52 @@ foreach corner $corners {
 }
 report_corners route $report
 
+# the port registers, found through the timing graph with the case analysis applied: the clk flip-flops that
+# capture an issue, operand or write-back input, or launch one of those outputs
+proc port_registers {} {
+  set clocked [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    dict set clocked [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set inputs [get_ports -filter "direction == input" {issue_* opnd_* wb_*}]
+  set outputs [get_ports -filter "direction == output" {issue_* opnd_* wb_*}]
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] \
+    [get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled]] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clocked $cell]} {
+      dict set found $cell 1
+    }
+  }
+  if {![dict size $found]} {
+    error "eco: no port register found"
+  }
+  return [dict keys $found]
+}
+set port_regs [port_registers]
+
+# first the clock, by flavour only: the port registers into 566 to 594 ps at SS and 262.5 to 290.5 ps at FF (the
+# window that scripts/sta_checks sets from the tiles' mean, 1 ps inside each side), every other flip-flop at
+# 592 ps at most
+set trim_bounds {566 594 262.5 290.5 592 3.0}
+trim_clock $port_regs $trim_bounds $report
+report_insertion clk $corners $report
+report_sink_groups $groups $internal $report
+# then hold by flavour, keeping 25 ps of setup slack through each cell that slows
+trim_hold 3.0 25.0 $report
+report_corners trimmed $report
+
 # repair on the extracted timing, with the scan enable free as at the clock tree
 set block [ord::get_db_block]
+# a cell that only changed flavour keeps its place and its wires, since the three flavours share one layout
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} base
+  return [list $base [$inst getLocation]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
 }
 # only new and resized cells move, since legalizing around them moved so many neighbours on the previous top that
 # 2,355 nets lost their wires and the router started again from 8,810 violations
@@ -44,7 +86,7 @@ proc place_new_cells {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [footprint $inst] 0] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -63,7 +105,9 @@ global_route -start_incremental
 # the clock stays as routed: balancing it here changed about 300 cells and the reroute stalled at 889 violations
 set clock_rewired_nets {}
 unset_case_analysis [get_ports scan_en]
-repair_design
+# margins, since the wires that the router lays again come out longer than their estimate: on the fourth top,
+# scan-enable pins that repair had left just inside 0.32 ns read 0.34 to 0.43 ns at sign-off
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 2
 set_case_analysis 0 [get_ports scan_en]
@@ -74,7 +118,7 @@ place_new_cells
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -113,41 +157,73 @@ check_placement -verbose
 # points only for changed cells; that cell's nets lose their wires too, and the router runs again
 set_thread_count 8
 set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$out/eco.log"}]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter 20} message]} break
-  set handle [open $log r]
-  set text [read $handle]
-  close $handle
-  set cells {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst ne "NULL" && $inst ni $cells} {
-      lappend cells $inst
-    }
-  }
-  if {$attempt > 5 || ![llength $cells]} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc eco_detailed_route {iterations} {
+  global out log block
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $iterations} message]} break
+    set handle [open $log r]
+    set text [read $handle]
+    close $handle
+    set cells {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL" && $inst ni $cells} {
+        lappend cells $inst
       }
     }
+    if {$attempt > 5 || ![llength $cells]} {
+      error "eco: detailed routing failed: $message"
+    }
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    puts "eco: routing again without the wires of [llength $cells] cells' nets"
   }
-  puts "eco: routing again without the wires of [llength $cells] cells' nets"
+  set handle [open $out/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $violations
+}
+# the incremental route for a small change; the fourth top's stalled at 2,597 violations round 722 nets, so for
+# more than 200 nets, or if any violation is left, every signal wire but the clock tree's is laid again from the
+# global route's guides, as the route stage lays them, and the clock keeps the wires that the trim was measured on
+set violations -1
+if {[dict size $nets] <= 200} {
+  set violations [eco_detailed_route 12]
+  set line "eco: $violations violations after the incremental route"
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+}
+if {$violations != 0} {
+  set clock_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
+  foreach inst [trim_tree] {
+    set out_term [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    dict set clock_nets [[$out_term getNet] getName] 1
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: the wires of $cleared nets laid again"
+  set violations [eco_detailed_route 10]
 }
 set_thread_count $threads
-set violations [regexp -all -line {^\s*violation type:} [read [open $out/eco_drc.rpt]]]
-puts "eco: $violations violations"
+set line "eco: $violations violations"
+puts $line
 set handle [open $report a]
-puts $handle "eco: $violations violations"
+puts $handle $line
 close $handle
 
 check_top_chains $out/scan_order.txt
-write_db $out/final.odb
-write_def $out/final.def
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -156,7 +232,23 @@ foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
 report_corners eco $report
+# last, on the final wires, hold by flavour again, which needs no wire; the clock keeps its wires, so its trim is
+# not repeated where no setup repair could follow
+trim_hold 3.0 25.0 $report
+write_db $out/final.odb
+write_def $out/final.def
+report_corners final $report
 report_insertion clk $corners $report
 report_sink_groups $groups $internal $report
 report_checks -path_delay max -group_path_count 5 > $out/eco_paths.txt
 report_checks -path_delay min -group_path_count 5 >> $out/eco_paths.txt
+# the worst paths, each read before the next search, which frees the path ends of the one before
+set setup_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+set setup_line [format "setup %.1f ps into %s" [sta::time_sta_ui [$setup_end slack]] [get_full_name [$setup_end pin]]]
+set hold_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+set hold_line [format "hold %.1f ps into %s" [sta::time_sta_ui [$hold_end slack]] [get_full_name [$hold_end pin]]]
+set line "final paths: $setup_line, $hold_line"
+puts $line
+set handle [open $report a]
+puts $handle $line
+close $handle
