@@ -189,11 +189,12 @@ proc eco_detailed_route {iterations} {
   close $handle
   return $violations
 }
-# the incremental route for a small change; the fourth top's stalled at 2,597 violations round 722 nets, so for
-# more than 200 nets, or if any violation is left, every signal wire but the clock tree's is laid again from the
-# global route's guides, as the route stage lays them, and the clock keeps the wires that the trim was measured on
+# the incremental route first, which also takes up what the route stage left; the fourth top's stalled at 2,597
+# violations round 722 nets and 362 new cells, so for more than 600 nets, or if any violation is left, every
+# signal wire but the clock tree's is laid again from the global route's guides, as the route stage lays them,
+# and the clock keeps the wires that the trim was measured on
 set violations -1
-if {[dict size $nets] <= 200} {
+if {[dict size $nets] <= 600} {
   set violations [eco_detailed_route 12]
   set line "eco: $violations violations after the incremental route"
   puts $line
