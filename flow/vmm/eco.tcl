@@ -233,6 +233,75 @@ foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
 report_corners eco $report
+
+# the worst setup and hold paths, found afresh; each slack is read before the next search, which frees the path
+# ends of the one before
+proc worst_slacks {} {
+  set setup_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set setup [list [sta::time_sta_ui [$setup_end slack]] [get_full_name [$setup_end pin]]]
+  set hold_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  set hold [list [sta::time_sta_ui [$hold_end slack]] [get_full_name [$hold_end pin]]]
+  return [list {*}$setup {*}$hold]
+}
+
+# repair rounds on the final wires while setup or hold misses: the router can lay a changed net far round the
+# middle cluster, and on the fifth top a 40 um net of a new slew buffer came out at 55 fF, 128 ps of setup short;
+# each round repairs on the extracted parasitics, places and routes only what changed, and extracts again
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [worst_slacks] setup setup_pin hold hold_pin
+  set line [format "eco: after routing, setup %.1f ps into %s, hold %.1f ps into %s" $setup $setup_pin $hold $hold_pin]
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+  if {$setup >= 0 && $hold >= 0} break
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [footprint $inst]
+  }
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 2
+  set_case_analysis 0 [get_ports scan_en]
+  place_new_cells
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  set_thread_count 8
+  set violations [eco_detailed_route 12]
+  set_thread_count $threads
+  set line "eco: repair round $round, [dict size $nets] nets routed again, $violations violations"
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/final.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/final.spef
+  }
+  report_corners "eco_round_$round" $report
+}
+
 # last, on the final wires, hold by flavour again, which needs no wire; the clock keeps its wires, so its trim is
 # not repeated where no setup repair could follow
 trim_hold 3.0 25.0 $report
@@ -243,12 +312,8 @@ report_insertion clk $corners $report
 report_sink_groups $groups $internal $report
 report_checks -path_delay max -group_path_count 5 > $out/eco_paths.txt
 report_checks -path_delay min -group_path_count 5 >> $out/eco_paths.txt
-# the worst paths, each read before the next search, which frees the path ends of the one before
-set setup_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-set setup_line [format "setup %.1f ps into %s" [sta::time_sta_ui [$setup_end slack]] [get_full_name [$setup_end pin]]]
-set hold_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
-set hold_line [format "hold %.1f ps into %s" [sta::time_sta_ui [$hold_end slack]] [get_full_name [$hold_end pin]]]
-set line "final paths: $setup_line, $hold_line"
+lassign [worst_slacks] setup setup_pin hold hold_pin
+set line [format "final paths: setup %.1f ps into %s, hold %.1f ps into %s" $setup $setup_pin $hold $hold_pin]
 puts $line
 set handle [open $report a]
 puts $handle $line
