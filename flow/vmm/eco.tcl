@@ -262,8 +262,14 @@ for {set round 1} {$round <= 2} {incr round} {
   remove_fillers
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 2
+  # sizing only for setup: rebuffering builds its trees from global routes, which after a detailed route stopped
+  # with RSZ-0074 (a route to 11 of 12 pins) on the fifth top
+  if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+  if {[catch {repair_timing -hold -hold_margin 2} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
   set_case_analysis 0 [get_ports scan_en]
   place_new_cells
   set nets [dict create]
