@@ -464,12 +464,12 @@ With global-route parasitics the flip-flops arrived about 90 ps later than the t
 
 Fill goes in before detailed routing, which runs on eight threads and stops after ten rounds. The first routed top kept 92 violations at the north-east corner of SRAM 3, and with extracted parasitics its setup slack is -47.8 ps at SS and its hold slack -60.0 ps at FF, with the flip-flops' clock at 543.5 to 681.6 ps at SS (runs/vmm_first_signoff.rst). The clock comes out about 90 ps later than at placement parasitics, because its padding and leaf nets route on M2 to M4 through the middle of the south strip rather than on M5 as estimated.
 
-The ECO stage works on the routed database with its extracted parasitics. It removes the fill, runs repair_design and setup and hold repair with the scan enable free, destroys the wires of every net whose cells are new, resized or moved, and routes them again incrementally before fill goes back in. Its output is the final database. It leaves the clock as routed: on the second routed top a clock balance in the ECO changed about 300 cells, and the incremental route of 1,135 nets stalled at 889 violations in the middle cluster (runs/vmm_second_signoff.rst).
+The ECO stage works on the routed database with its extracted parasitics. It first trims the clock by flavour (flow/vmm/trim.tcl): a clock buffer that serves only flip-flops takes a slower or faster threshold voltage, which moves its registers by a few ps at SS without moving a cell or a wire, since the three flavours share one layout. The search brings the port registers towards their windows at SS and FF and keeps every other flip-flop at 592 ps or less; the two windows pull against each other, since a step of flavour moves FF by about a third of SS. Then cells with 25 ps of setup slack take a slower flavour where hold misses. Only then does it remove the fill and run repair_design (10% margins on slew and capacitance) and setup and hold repair with the scan enable free, place the new and resized cells, and route the changed nets again incrementally. For more than 600 nets, or with any violation left, it lays every signal wire but the clock's again from the global route's guides. After extraction it repairs again while setup or hold misses, by sizing for setup and with hold buffers, in up to two rounds that route only what they change, since the router can lay a changed net far round the middle cluster (runs/vmm_fifth_route.rst). Hold is then mended by flavour once more, and the result is the final database. The clock keeps its wires throughout: on the second routed top a clock balance in the ECO changed about 300 cells, and the incremental route of 1,135 nets stalled at 889 violations in the middle cluster (runs/vmm_second_signoff.rst); on the fourth, 305 hold and 57 slew buffers, 722 nets, stalled at 2,597 (runs/vmm_fourth_route.rst).
 
 Power grid
 ~~~~~~~~~~
 
-Rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch feed the top's cells. Straps of 0.544 um on M7 at a 10.8 um pitch cross the whole core and reach the tiles' M6 pins, and straps of 1.8 um on M8 and M9 at a 7.2 um pitch form the mesh, with the supply pins on M9. Each rail so takes a quarter of M8 and M9. The first mesh, 1.6 um every 21.6 um, dropped 3.15% on VDD and 3.75% on VSS at the SRAMs in the die's corners, mostly along M8 and M9 (0.4 ohm a square), and 1.8 um stays under the width at which the deck asks for vias of two cuts. The SRAMs' M4 rails meet M5 straps of their own every 1.08 um. With a strap pair every 5.4 um, the SRAM of lane 0 read 5 mV more on VSS than the grid beside it (runs/vmm_second_signoff.rst). The denser straps ran through global routing and to the last routing round, but not yet to sign-off. The vias between M6 and M7 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the deck's via spacing.
+Rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch feed the top's cells. Straps of 0.544 um on M7 at a 10.8 um pitch cross the whole core and reach the tiles' M6 pins, and straps of 1.8 um on M8 and M9 at a 7.2 um pitch form the mesh, with the supply pins on M9. Each rail so takes a quarter of M8 and M9. The first mesh, 1.6 um every 21.6 um, dropped 3.15% on VDD and 3.75% on VSS at the SRAMs in the die's corners, mostly along M8 and M9 (0.4 ohm a square), and 1.8 um stays under the width at which the deck asks for vias of two cuts. The SRAMs' M4 rails meet M5 straps of their own every 1.08 um. With a strap pair every 5.4 um, the SRAM of lane 0 read 5 mV more on VSS than the grid beside it (runs/vmm_second_signoff.rst). Over each SRAM, M7 straps of 0.544 um every 2.7 um replace the mesh's pair every 10.8 um and take the current from M8 down to M6. Without them the release top's SRAM in the south-west corner dropped 1.547% on VSS, about 2 mV of it inside the grid over the SRAM, where the current spread along the M6 straps from two M7 straps; on regridded copies of that layout the denser straps gave 1.38% (runs/vmm_fifth_route.rst). Signal wires use about 2% of M7 over the SRAMs. The vias between M6 and M7 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the deck's via spacing.
 
 The static IR-drop analysis feeds the mesh from the chip's bumps, taken on a 50 um grid for each rail, with the VSS grid offset from the VDD grid by half a pitch in both directions. Each bump has a 16 um pad, which meets every M9 strap of its rail beneath it in three points 6 um apart. scripts/bump_sources.tcl writes these points from the floorplan into the sign-off configuration (make vmm-bumps).
 
