@@ -196,3 +196,23 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0 router violations before the ECO, 2,597 after it; sign-off DRC and LVS pass
      - 4,147.4 um2 of cells, 52.65% of all instances
      - release_1_0.rst, vmm_fourth_route.rst
+   * - vmm-floorplan f635905c to vmm-route 0fdb3ba4 (release build)
+     - 2a955c0
+     - detailed routing of the fifth top
+     - +3.9 ps at global routing, -28.8 ps extracted
+     - 0 at global routing, -43.4 ps extracted
+     - -2.2 ps at global routing, -11.7 ps extracted
+     - 0
+     - 17 router violations at SRAM 3's corners
+     - 1,933 hold buffers at global routing
+     - vmm_fifth_route.rst
+   * - vmm-eco be06d211, gds, signoff vmm (whole, --record), own checks
+     - ac06509
+     - ECO with clock trim by flavour and two repair rounds
+     - +16.2 ps, extracted
+     - 0
+     - +1.9 ps at FF (flow), sign-off slack passes
+     - 0
+     - 0 router violations; sign-off routing and LVS fail (patches lost when the database was written after extraction)
+     - 27,412 cells, 52.69%
+     - vmm_fifth_route.rst

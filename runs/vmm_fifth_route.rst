@@ -138,3 +138,87 @@ The first ECO on the fifth top (the flow of commit 35eee29) ran for 35 minutes:
 - The incremental route ended at zero by itself: 5079 334 223 7 6 6 0 violations by round, taking up the route stage's 17 as well.
 
 Setup then missed by 128.4 ps at SS into lanes[0].u_sram.data_q[22]_reg, where a new slew buffer (wire13623, at x 205 um) drives an OA21 40 um away along the north edge of the middle cluster: its net came out at 55 fF, and the OA21's input saw an 832 ps edge. Hold passed (+2.0 ps). The ECO now repairs again on the final wires while setup or hold misses, up to two rounds, routing only what each round changes (commit 1ae1711).
+
+The ECO that the final database comes from (commit ac06509, 77 minutes) repeated the first ECO's steps with the same figures up to its route, then ran two repair rounds on the final wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold FF
+     - router violations by round
+   * - routed (vmm-route 0fdb3ba4)
+     - -28.8 ps
+     - -11.7 ps
+     - 17 left by the route stage
+   * - after the trims by flavour
+     - -14.6 ps
+     - -3.9 ps
+     -
+   * - after repair and the incremental route of 316 nets
+     - -128.4 ps
+     - +2.0 ps
+     - 5079 334 223 7 6 6 0
+   * - repair round 1
+     - -8.8 ps
+     - +2.1 ps
+     - 482 23 5 1 0
+   * - repair round 2
+     - +16.2 ps
+     - +1.9 ps
+     - 205 1 1 0
+   * - final (vmm-eco be06d211)
+     - +16.2 ps
+     - +1.9 ps
+     - 0
+
+In round 1 the setup repair stopped with RSZ-0074 (it could not build a tree from the global routes for net8836) after changing the flavour of two cells and sizing up one, which already took the 128 ps miss to 8.8 ps; round 2 changed the flavour of 19 cells and swapped the pins of one. Neither round added a cell, and the round's routes took up what the router found after the fill went back. The flow's own report puts the flip-flops at 533.6 to 592.9 ps at SS and 275.6 to 314.9 ps at FF, and 1,960 hold buffers in the top (932 on input-port paths, 338 from the tiles into the top, 236 between scan groups, 426 other).
+
+Sign-off and own checks
+-----------------------
+
+In the release build at commit ac06509, with the lane's steps (`make signoff SIGNOFF_STEPS="verdict-lane layout-lane flush-step xcheck-step"`) run while the ECO ran, and the top's own steps (`SIGNOFF_STEPS="layout-vmm sta-step scan-step handoff-step"`) beside `signoff run signoff/vmm.toml --record` on the final database. Only the figures below were read from these runs; the --record run's figures are not committed to runs/signoff.csv, since its routing fails.
+
+- Lane: SIGNOFF PASS, 27 checks (742 s); layout targets, the tile's scan flush and the four-state reset check pass.
+- Top, by check of the sign-off run (build/signoff/vmm.log): slack and clocks now pass; their rows came off signoff/pending, since the tool reports that nothing fails under them. Electrical fails on 90 pins at SS (worst wire13716/A 0.884 ns and _21221_/B 0.849 ns, nets of new ECO slew buffers laid round the middle cluster). The drop on VSS reads 1.518% against 1.5%, now at a clock root buffer on the core's bottom row between SRAMs 3 and 4 (203.7, 2.7 um); the SRAM of lane 0 no longer leads. LVS fails on two M2 wires of the database missing from the GDS. Routing fails on 18,633 Min_Area errors on M2, 1,968 on M3 and 5,182 Corner_Spacing errors on M2 to M6, with the sign-off's note "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it": this ECO wrote the final database after its extraction, so that its last hold step's changes of flavour would be in it, and lost the router's patches. Equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, power, grid, macros, corners, parasitics, SDC and exceptions pass.
+- Own checks (scripts/sta_checks, flat across the tiles): setup and hold pass in both modes at SS and FF (SS func +16.2 ps and +0.8 ps, FF func hold +1.5 ps, FF shift hold +5.8 ps); the latest flip-flop arrives at 592.9 ps against 595 ps (u_row_buffers.buffers[3].srams[1].digit[8]_reg), and the tiles' at 209.1 ps after their pin; port registers: 274 outside 565 to 595 ps at SS (548.5 to 579.7 ps) and 197 outside at FF; clock-tree slew: 71 pins over 60 ps at SS, 29 at TT, 26 at FF, worst 137.1 ps at clkdelay_35/A under a gated row-buffer root beside SRAM 3. Layout targets: 7 of 7 (27,412 cells, utilization 52.69%, SLVT 7.0%). The scan shift through all nine chains passes (922 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth top (release 1.0)
+     - fifth top
+   * - router violations at the end
+     - 2,597
+     - 0 (but the database lost its patches, see above)
+   * - sign-off slack
+     - hold -1.7 ps at SS
+     - pass
+   * - sign-off clocks (register pins at TT)
+     - 2 pins at 68.5 ps
+     - pass
+   * - pins over their slew limit at SS
+     - 84, worst 0.634 ns
+     - 90, worst 0.884 ns
+   * - drop on VSS
+     - 1.547% at SRAM 0
+     - 1.518% at a clock buffer between SRAMs 3 and 4
+   * - flat timing
+     - hold -1.7 ps SS, -0.7 ps FF
+     - pass
+   * - latest flip-flop, SS
+     - 601.8 ps
+     - 592.9 ps
+   * - port registers outside, SS and FF
+     - 784, 194
+     - 274, 197
+   * - clock-tree pins over 60 ps at SS
+     - 64, worst 113.7 ps
+     - 71, worst 137.1 ps
+   * - hold buffers after the ECO
+     - 1,793
+     - 1,960
+
+Next: write the final database and DEF before extraction, and carry the last changes of flavour into it without a second extraction (or leave them out); keep the ECO's slew buffers off the north edge of the middle cluster or size them instead; add VSS feed near the clock root between SRAMs 3 and 4; break the wire-bound nets under the gated row-buffer roots at the clock tree.
