@@ -445,4 +445,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open on the top: hold slack, the clock slew at register pins, electrical checks, static drop, insertion delay, port register arrival, flat timing and the clock-tree slew. The router's 2,597 violations after the ECO are open as well, though the sign-off's DRC, which draws 173 of the die's 864 windows, passes and so has no row for them (runs/vmm_fourth_route.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top as built from the current commit, the fifth routed top (runs/vmm_fifth_route.rst): routing and LVS, which fail because its ECO wrote the database after extraction and lost the router's patches, pin slews, static drop (VSS 1.518%), port register arrival and the clock-tree slew. Its sign-off slack and clock checks, flat timing and the insertion limit pass. The release 1.0 figures in this document come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
