@@ -182,6 +182,7 @@ In the release build at commit ac06509, with the lane's steps (`make signoff SIG
 
 - Lane: SIGNOFF PASS, 27 checks (742 s); layout targets, the tile's scan flush and the four-state reset check pass.
 - Top, by check of the sign-off run (build/signoff/vmm.log): slack and clocks now pass; their rows came off signoff/pending, since the tool reports that nothing fails under them. Electrical fails on 90 pins at SS (worst wire13716/A 0.884 ns and _21221_/B 0.849 ns, nets of new ECO slew buffers laid round the middle cluster). The drop on VSS reads 1.518% against 1.5%, now at a clock root buffer on the core's bottom row between SRAMs 3 and 4 (203.7, 2.7 um); the SRAM of lane 0 no longer leads. LVS fails on two M2 wires of the database missing from the GDS. Routing fails on 18,633 Min_Area errors on M2, 1,968 on M3 and 5,182 Corner_Spacing errors on M2 to M6, with the sign-off's note "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it": this ECO wrote the final database after its extraction, so that its last hold step's changes of flavour would be in it, and lost the router's patches. Equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, power, grid, macros, corners, parasitics, SDC and exceptions pass.
+- The --record run's verdict, with the pending file as it stood before this record: ``SIGNOFF FAIL vmm (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks; open: ir, electrical``. Slack and clocks failed there only because their pending rows were still listed with nothing failing under them. DRC (173 of 864 windows, 1,520 s) fails with 16,286 V1.M2.EN.2 enclosures, 2,480 M3.S.6 and 444 M2.S.6 corner spacings and a few more, the same loss of the router's patches and end extensions.
 - Own checks (scripts/sta_checks, flat across the tiles): setup and hold pass in both modes at SS and FF (SS func +16.2 ps and +0.8 ps, FF func hold +1.5 ps, FF shift hold +5.8 ps); the latest flip-flop arrives at 592.9 ps against 595 ps (u_row_buffers.buffers[3].srams[1].digit[8]_reg), and the tiles' at 209.1 ps after their pin; port registers: 274 outside 565 to 595 ps at SS (548.5 to 579.7 ps) and 197 outside at FF; clock-tree slew: 71 pins over 60 ps at SS, 29 at TT, 26 at FF, worst 137.1 ps at clkdelay_35/A under a gated row-buffer root beside SRAM 3. Layout targets: 7 of 7 (27,412 cells, utilization 52.69%, SLVT 7.0%). The scan shift through all nine chains passes (922 s).
 
 .. list-table::

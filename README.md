@@ -6,7 +6,7 @@ The planned size is corrected from the first estimate: each lane synthesizes to 
 
 Release 1.0 is commit 1bc68cb. From a clean clone of it, `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views in 3 h 25 min and ran the sign-off and the project's own checks (runs/release_1_0.rst). The design is not signed off: the lane gives SIGNOFF PASS, also with `signoff run --release`, but the top gives SIGNOFF FAIL, on a hold miss of 1.7 ps at SS on two SRAM read paths, with the drop (VSS 1.547% against 1.5%), the clock slew at two register pins at TT (68.5 ps against 60 ps) and 84 pins over their slew limit open. With `signoff run --release`, which fails every open item, the top gives SIGNOFF FAIL on the same four checks. Of the project's own checks the layout targets of both levels, the scan shifts of the tile and of all nine chains of the top, the four-state reset check and the hand-off pass. Flat timing misses hold by 1.7 ps at SS and 0.7 ps at FF, the latest flip-flop arrives at 601.8 ps against 595 ps, 784 of 1,060 port registers lie outside their window at SS, and 64 clock-tree pins are over 60 ps at SS. Detailed routing of the fourth top ended at zero violations by itself, but the post-route ECO's reroute left 2,597, which the sign-off's DRC, drawing 173 of 864 windows, did not meet. Every miss stands in signoff/pending with its figure and cause, and runs/vmm_fourth_route.rst gives the causes that were found. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
-Since the release, the top has been laid out a fifth time at commit ac06509 (runs/vmm_fifth_route.rst): M7 straps over the SRAMs for the corner SRAM's drop, and a post-route ECO that trims the clock and mends hold by threshold-voltage flavour and routes its changes incrementally to zero router violations. On that database the sign-off's slack and clock checks, flat timing and the 595 ps insertion limit now pass, but its final database was written after extraction and lost the router's patches, so the sign-off's routing and LVS checks fail, and the drop (VSS 1.518%), pin slews, port register arrival and clock-tree slew still miss. The design is not signed off, and release 1.0 stays the release.
+Since the release, the top has been laid out a fifth time at commit ac06509 (runs/vmm_fifth_route.rst): M7 straps over the SRAMs for the corner SRAM's drop, and a post-route ECO that trims the clock and mends hold by threshold-voltage flavour and routes its changes incrementally to zero router violations. On that database the sign-off's slack and clock checks, flat timing and the 595 ps insertion limit now pass, but its final database was written after extraction and lost the router's patches, so the sign-off's routing, DRC and LVS checks fail, and the drop (VSS 1.518%), pin slews, port register arrival and clock-tree slew still miss. The design is not signed off, and release 1.0 stays the release.
 
 <img src="runs/vmm_route.png" width="640" alt="fifth routed top level (commit ac06509): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
@@ -47,7 +47,7 @@ Since the release, the top has been laid out a fifth time at commit ac06509 (run
 | clock slew at register clock pins, TT; every clock-tree pin | 60 ps | sign-off passes; own check: 71 tree pins over at SS, worst 137.1 ps (open) | signoff vmm (whole, --record), scripts/sta_checks | ac06509 |
 | top static IR drop | 1.5% | VDD within, VSS 1.518% at a clock buffer between SRAMs 3 and 4 (open) | signoff vmm (whole, --record) | ac06509 |
 | top slew, capacitance and fanout | within limits | 90 pins over at SS, worst 0.884 ns (open) | signoff vmm (whole, --record) | ac06509 |
-| top routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing fails (patches lost: database written after extraction) and LVS fails on 2 M2 wires (open) | vmm-eco be06d211, signoff vmm (whole, --record) | ac06509 |
+| top routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing, DRC (16,286 V1 enclosures and 2,924 corner spacings in 173 of 864 windows) and LVS (2 M2 wires) fail: patches lost, database written after extraction (open) | vmm-eco be06d211, signoff vmm (whole, --record) | ac06509 |
 | lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff lane (whole) | ac06509 |
 
 Figures of the first table come from the release run (runs/release_1_0.rst), in which make signoff rebuilt every database from a clean clone of commit 1bc68cb, and are copied from its reports. A figure with no run has not been measured.
