@@ -178,7 +178,7 @@ In round 1 the setup repair stopped with RSZ-0074 (it could not build a tree fro
 Sign-off and own checks
 -----------------------
 
-In the release build at commit ac06509, with the lane's steps (`make signoff SIGNOFF_STEPS="verdict-lane layout-lane flush-step xcheck-step"`) run while the ECO ran, and the top's own steps (`SIGNOFF_STEPS="layout-vmm sta-step scan-step handoff-step"`) beside `signoff run signoff/vmm.toml --record` on the final database. Only the figures below were read from these runs; the --record run's figures are not committed to runs/signoff.csv, since its routing fails.
+In the release build at commit ac06509, with the lane's steps (`make signoff SIGNOFF_STEPS="verdict-lane layout-lane flush-step xcheck-step"`) run while the ECO ran, and the top's own steps (`SIGNOFF_STEPS="layout-vmm sta-step scan-step handoff-step"`) beside `signoff run signoff/vmm.toml --record` on the final database. The hand-off step had not finished when this record was written, and its result is not given. Only the figures below were read from these runs; the --record run's figures are not committed to runs/signoff.csv, since its routing fails.
 
 - Lane: SIGNOFF PASS, 27 checks (742 s); layout targets, the tile's scan flush and the four-state reset check pass.
 - Top, by check of the sign-off run (build/signoff/vmm.log): slack and clocks now pass; their rows came off signoff/pending, since the tool reports that nothing fails under them. Electrical fails on 90 pins at SS (worst wire13716/A 0.884 ns and _21221_/B 0.849 ns, nets of new ECO slew buffers laid round the middle cluster). The drop on VSS reads 1.518% against 1.5%, now at a clock root buffer on the core's bottom row between SRAMs 3 and 4 (203.7, 2.7 um); the SRAM of lane 0 no longer leads. LVS fails on two M2 wires of the database missing from the GDS. Routing fails on 18,633 Min_Area errors on M2, 1,968 on M3 and 5,182 Corner_Spacing errors on M2 to M6, with the sign-off's note "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it": this ECO wrote the final database after its extraction, so that its last hold step's changes of flavour would be in it, and lost the router's patches. Equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, power, grid, macros, corners, parasitics, SDC and exceptions pass.
