@@ -226,12 +226,19 @@ close $handle
 
 check_top_chains $out/scan_order.txt
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
+# extraction from a copy of the database in a child process: extract_parasitics drops the detailed router's
+# patches from the database that it reads, and the fifth top, extracted in this session and written after it,
+# lost 18,633 Min_Area patches on M2 at sign-off; this database stays unextracted until it is written
+proc extract_copy {} {
+  global out corners
+  write_db $out/eco_extract.odb
+  exec env ODB=$out/eco_extract.odb SPEF=$out/final.spef openroad -no_init -exit flow/vmm/extract.tcl >@ stdout 2>@ stderr
+  file delete $out/eco_extract.odb
+  foreach corner $corners {
+    read_spef -corner $corner $out/final.spef
+  }
 }
+extract_copy
 report_corners eco $report
 
 # the worst setup and hold paths, found afresh; each slack is read before the next search, which frees the path
@@ -300,11 +307,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set handle [open $report a]
   puts $handle $line
   close $handle
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/final.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out/final.spef
-  }
+  extract_copy
   report_corners "eco_round_$round" $report
 }
 
