@@ -631,12 +631,33 @@ proc split_slow_leaves {limit {span_limit 1e9}} {
 # wire are about as long; the builder left the west end's last buffers 150 um from their loads, next to their
 # driver, and their loads saw a 150 ps edge and came 50 ps late
 # the branches to the srams, tiles and gates, and the delay cells, keep their places
+# a buffer in the core's bottom 10 um with three or more others within 3 um moves as well, however near its
+# loads: that band lies 40 um from the nearest ground bumps, and on the fifth routed top eight level-5 buffers of
+# the register tree stood there on the bottom rows between SRAMs 3 and 4, and their clock current gave the worst
+# static drop, VSS 1.518% against about 1.0% around them; higher up, crowds of tree buffers lie near bumps
+proc tree_buffers_driving {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found_xy x y
+    lappend found [list $x $y]
+  }
+  return $found
+}
+
 proc centre_long_drivers {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
+  set crowded 0
+  set core_bottom [[$block getCoreArea] yMin]
   foreach pass {1 2 3} {
     set count 0
+    set places [tree_buffers_driving $block]
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
       set driver [$net getFirstOutput]
@@ -648,6 +669,14 @@ proc centre_long_drivers {limit} {
       if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} continue
       lassign [$driver getAvgXY] found x y
       lassign [[$input getFirstOutput] getAvgXY] found source_x source_y
+      set neighbours -1
+      foreach place $places {
+        lassign $place other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= 3 * $dbu} {
+          incr neighbours
+        }
+      }
+      set crowd [expr {$neighbours >= 3 && $y < $core_bottom + 10 * $dbu}]
       set far 0
       set sum_x 0
       set sum_y 0
@@ -660,7 +689,7 @@ proc centre_long_drivers {limit} {
         incr sum_y $load_y
         incr loads
       }
-      if {$loads == 0 || $far <= $limit * $dbu} continue
+      if {$loads == 0 || ($far <= $limit * $dbu && !$crowd)} continue
       set centre_x [expr {$sum_x / $loads}]
       set centre_y [expr {$sum_y / $loads}]
       # the point between driver and loads' centre where the wire in and the farthest wire out are about equal
@@ -682,16 +711,17 @@ proc centre_long_drivers {limit} {
       lassign $best longest new_x new_y
       set new_x [expr {int($new_x)}]
       set new_y [expr {int($new_y)}]
-      if {abs($new_x - $x) + abs($new_y - $y) < 10 * $dbu} continue
+      if {abs($new_x - $x) + abs($new_y - $y) < ($crowd ? 2 : 10) * $dbu} continue
       lassign [$inst getLocation] left bottom
       $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
       $inst setPlacementStatus PLACED
       incr count
+      incr crowded $crowd
     }
     incr moved $count
     if {$count == 0} break
   }
-  puts "clock: $moved moves of tree buffers towards loads over $limit um away"
+  puts "clock: $moved moves of tree buffers towards loads over $limit um away or out of a crowd ($crowded of them)"
   return $moved
 }
 

@@ -140,7 +140,10 @@ global_route -end_incremental
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design
+# a slew margin, since detailed routing lays the middle of the south strip 1.3 to 2 times the net's span: the fifth
+# top's routed database had 155 pins over 320 ps at SS, up to 413 ps, on nets that repair had left under the limit
+# on global-route parasitics, and the ECO's 124 slew buffers for them came out as the 90 worst pins at sign-off
+repair_design -slew_margin 25 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
