@@ -541,7 +541,7 @@ proc root_line {} {
 }
 
 # a leaf net whose farthest sink sees a slow edge, or whose sinks spread too far, is split along its longer side,
-# each part with a copy of its driver; a net inside the tree likewise for a slow edge behind a buffer
+# each part with a copy of its driver
 proc split_slow_leaves {limit {span_limit 1e9}} {
   set block [ord::get_db_block]
   set split 0
@@ -560,28 +560,23 @@ proc split_slow_leaves {limit {span_limit 1e9}} {
       if {[$iterm isOutputSignal]} continue
       if {[regexp {^(BUF|ICG|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set leaf 0
+        break
       }
       set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]
     }
-    # a net inside the tree is split for its slew alone, and only behind a buffer: on the fifth routed top the
-    # tree builder's delay buffers and the first level of the gated row-buffer trees drove 100 to 200 um of wire,
-    # and their loads saw up to 137 ps at SS against the limit of 60 ps
-    if {[llength $sinks] < 2} continue
-    if {!$leaf && (![string match BUF* [$master getName]] || [string match clkbuf_branch* [$inst getName]] || $worst <= $limit)} {
-      continue
-    }
+    if {!$leaf || [llength $sinks] < 2} continue
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {($width + $height) / double([$block getDbUnitsPerMicron])}]
-    if {$worst <= $limit && ($span <= $span_limit || !$leaf)} continue
+    if {$worst <= $limit && $span <= $span_limit} continue
     set axis [expr {$width >= $height ? 1 : 2}]
     set sinks [lsort -integer -index $axis $sinks]
-    set count [expr {min([llength $sinks], max(int(ceil($worst / $limit)), $leaf ? int(ceil($span / $span_limit)) : 1))}]
+    set count [expr {min([llength $sinks], max(int(ceil($worst / $limit)), int(ceil($span / $span_limit))))}]
     set size [expr {int(ceil([llength $sinks] / double($count)))}]
 
     # a buffer far from its sinks is put among the ones that it keeps, since its long output wire was what made
@@ -629,7 +624,7 @@ proc split_slow_leaves {limit {span_limit 1e9}} {
     }
     incr split
   }
-  puts "clock: $split nets split by $added driver copies for a slew over $limit ps or a leaf's span over $span_limit um"
+  puts "clock: $split leaf nets split by $added driver copies for a slew over $limit ps or a span over $span_limit um"
 }
 
 # a tree buffer whose loads lie far from it is moved towards them, to where its input wire and its longest output
