@@ -631,10 +631,12 @@ proc split_slow_leaves {limit {span_limit 1e9}} {
 # wire are about as long; the builder left the west end's last buffers 150 um from their loads, next to their
 # driver, and their loads saw a 150 ps edge and came 50 ps late
 # the branches to the srams, tiles and gates, and the delay cells, keep their places
-# a buffer in the core's bottom 10 um with three or more others within 3 um moves as well, however near its
-# loads: that band lies 40 um from the nearest ground bumps, and on the fifth routed top eight level-5 buffers of
-# the register tree stood there on the bottom rows between SRAMs 3 and 4, and their clock current gave the worst
-# static drop, VSS 1.518% against about 1.0% around them; higher up, crowds of tree buffers lie near bumps
+# with crowds set (once, as the tree is built), a buffer in the core's bottom 10 um with three or more others
+# within 3 um goes most of the way towards its own loads: that band lies 40 um from the nearest ground bumps, and
+# on the fifth routed top eight level-5 buffers of the register tree stood there on the bottom rows between SRAMs
+# 3 and 4, and their clock current gave the worst static drop, VSS 1.518% against about 1.0% around them; moved
+# to the balance point instead, they stayed one stack, and moved again at global route, they left the tree
+# unbalanced (latest flop 596.5 against 589.8 ps)
 proc tree_buffers_driving {block} {
   set found {}
   foreach net [$block getNets] {
@@ -649,7 +651,7 @@ proc tree_buffers_driving {block} {
   return $found
 }
 
-proc centre_long_drivers {limit} {
+proc centre_long_drivers {limit {crowds 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
@@ -676,7 +678,7 @@ proc centre_long_drivers {limit} {
           incr neighbours
         }
       }
-      set crowd [expr {$neighbours >= 3 && $y < $core_bottom + 10 * $dbu}]
+      set crowd [expr {$crowds && $neighbours >= 3 && $y < $core_bottom + 10 * $dbu}]
       set far 0
       set sum_x 0
       set sum_y 0
@@ -692,6 +694,19 @@ proc centre_long_drivers {limit} {
       if {$loads == 0 || ($far <= $limit * $dbu && !$crowd)} continue
       set centre_x [expr {$sum_x / $loads}]
       set centre_y [expr {$sum_y / $loads}]
+      if {$crowd && $far <= $limit * $dbu} {
+        # out of a crowd: buffers of one source share their balance point, so each goes most of the way to its
+        # own loads instead
+        set new_x [expr {int($x + 0.6 * ($centre_x - $x))}]
+        set new_y [expr {int($y + 0.6 * ($centre_y - $y))}]
+        if {abs($new_x - $x) + abs($new_y - $y) < 2 * $dbu} continue
+        lassign [$inst getLocation] left bottom
+        $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
+        $inst setPlacementStatus PLACED
+        incr count
+        incr crowded
+        continue
+      }
       # the point between driver and loads' centre where the wire in and the farthest wire out are about equal
       set best ""
       for {set step 0} {$step <= 20} {incr step} {
@@ -711,12 +726,11 @@ proc centre_long_drivers {limit} {
       lassign $best longest new_x new_y
       set new_x [expr {int($new_x)}]
       set new_y [expr {int($new_y)}]
-      if {abs($new_x - $x) + abs($new_y - $y) < ($crowd ? 2 : 10) * $dbu} continue
+      if {abs($new_x - $x) + abs($new_y - $y) < 10 * $dbu} continue
       lassign [$inst getLocation] left bottom
       $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
       $inst setPlacementStatus PLACED
       incr count
-      incr crowded $crowd
     }
     incr moved $count
     if {$count == 0} break
