@@ -1,0 +1,123 @@
+Top: sixth routed database
+==========================
+
+The sixth top takes up the fifth top's misses (runs/vmm_fifth_route.rst): the lost router patches behind routing, DRC and LVS, the slew misses that the ECO's buffers made, the static drop under a stack of clock buffers, and the slow clock pins. Every run below was built by make at eight threads, each variant in a clone of its own with the lane and the top's stages before the clock tree copied from the release build.
+
+The router's patches
+--------------------
+
+extract_parasitics drops the detailed router's patches from the database that it reads. The fifth top's ECO extracted in its own session and wrote the database last, so the written database had lost them. The ECO now writes a copy of its database, extracts it in a child process (flow/vmm/extract.tcl) and reads the SPEF back, so that its own database is never extracted (commit 61643e2). On the fifth top's routed database the ECO then gave the same figures step by step (setup +16.2 ps at SS, hold +1.9 ps at FF, zero router violations), and `signoff run --only routing,lvs,electrical,ir` on its final database read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO of commit ac06509 (database written after extraction)
+     - ECO of commit 61643e2 (extraction in a child process)
+   * - routing
+     - 18,633 Min_Area on M2, 1,968 on M3, 5,182 Corner_Spacing
+     - pass
+   * - lvs
+     - 2 M2 wires of the database missing from the GDS
+     - pass
+   * - electrical (pins over their slew limit at SS)
+     - 90, worst 0.884 ns
+     - 90, worst 0.884 ns
+   * - ir (VSS)
+     - 1.518%
+     - 1.518%
+
+`signoff run --only drc` on the same database (173 of 864 windows, 1,981 s) found nothing beyond the rules that stock blocks break too, where the fifth top's database had 16,286 V1.M2.EN.2 enclosures and 2,924 corner spacings. Each of the three checks failed in these runs only on its own pending row, which said that something fails.
+
+Slew misses after the ECO
+-------------------------
+
+The fifth top's routed database already had 155 pins over 320 ps at SS (worst 413 ps at place7965/A), on nets that repair at global route had left under the limit: their routed wires were 1.3 to 2 times the nets' span, most of them across the middle of the south strip (x 150 to 330 um). The ECO's repair_design buffered 144 of them with 124 buffers, and the incremental route laid 316 nets again. Reading the wires of the 90 pins that then failed sign-off, the new nets came out 3 to 12 times their span: net9927 (27 um between its pins) ran 327 um, up the channel between tiles 3 and 4 to the north strip at y 165 um and down again, since global routing found the middle of the south strip full. Every ECO change there risks such a detour, so the fix is to leave the ECO little to do: repair at global route now keeps a 25% slew margin (commit fd6d973).
+
+The margin and the clock tree
+-----------------------------
+
+With the margin, repair at global route added 646 buffers in place of 230, and legalising them moved the tree's cells: the latest flip-flop went from 596.5 to 626.0 ps at SS over the repair step. The tree's cells, drivers and sinks, now stay locked while repair's buffers are legalised (commit 0e34811), and the tree then came through repair unchanged.
+
+Static drop under a stack of clock buffers
+------------------------------------------
+
+The fifth top's worst drop (VSS 1.518%, 10.6 mV) lay under eight level-5 buffers of the register tree (BUFx12f), stacked in the bottom rows between SRAMs 3 and 4 at (203.3 to 204.8, 2.2 to 3.8 um); the cells round them read about 6.7 mV, and the core's bottom band lies 40 um from the nearest VSS bumps. The stack came from the tree builder, which put all eight at one point of its tree although their loads lie 10 to 40 um away. Three ways of moving them were tried at the clock tree and global route:
+
+- to the point between source and loads that balances their wires, at both stages: at the clock tree the eight stayed one stack (all at x 203.99 um, 4 um higher), and the 22 moves at global route left the tree unbalanced (latest flip-flop 596.5 against 589.8 ps, flip-flop skew 69.0 against 31.4 ps at SS);
+- as above, with nets inside the tree split for slew as leaves are (next section);
+- 60% of the way to each buffer's own loads, only as the tree is built (commit 0e34811): the eight spread over x 211.9 to 222.1 um and y 5.3 to 10.4 um, and the tree stayed within the limit (latest flip-flop 593.5 ps).
+
+Slow clock pins
+---------------
+
+The clock-path slew check's worst pins on the fifth top lay on nets inside the tree: the tree builder's delay buffers (delaybuf_4_clk, a BUFx12 driving nine delay chains' heads over 203 um of wire, up to 137 ps at SS) and the first level of the gated row-buffer trees beside SRAM 3 (clkbuf_0 of buffers[3].srams[3], 136 um, up to 117 ps). Splitting such nets at global route as leaves are split (commit 59d79aa) hung a copy of the buffer beside the original on the same input, and the clock gates' outputs that fed both then read 333 ps; the latest flip-flop came at 640.4 ps. It was taken back (commit bc0a424), and these pins stay over the limit.
+
+Global route of the variants
+----------------------------
+
+Each row is the global-route stage's own report after its repair step (build/vmm/groute_timing.txt); the clock-tree column is before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - latest flip-flop at SS, clock tree / repair
+     - flip-flop skew at SS after repair
+     - setup SS, hold FF after repair
+     - slew buffers, hold buffers
+     - clock pins over 60 ps
+     - port registers outside at SS
+   * - fifth top (vmm-groute 0661e74f)
+     - 589.8 / 591.1 ps
+     - 36.7 ps
+     - +3.9, -2.2 ps
+     - 230, 1,933
+     - 53
+     - 34
+   * - balance-point moves at both stages, 25% margin
+     - 596.5 / 626.0 ps
+     - 109.4 ps
+     - +0.1, +0.2 ps
+     - 646, 1,580
+     - 82
+     - 71
+   * - as above, with tree nets split
+     - 640.4 ps after repair
+     - 102.2 ps
+     - +3.8, -2.4 ps
+     - 615, 2,294
+     - 71, worst 333 ps
+     - 56
+   * - balance-point moves, no margin
+     - 596.5 / 612.6 ps
+     - 67.0 ps
+     - +1.5, +1.6 ps
+     - 198, 1,565
+     - 80
+     - 66
+   * - balance-point moves, margin, tree locked
+     - 596.5 / 596.5 ps
+     - 69.0 ps
+     - +13.3, +3.3 ps
+     - 646, 1,511
+     - 79
+     - 69
+   * - no moves, margin, tree locked
+     - 589.8 / 589.8 ps
+     - 31.4 ps
+     - +4.5, -9.9 ps
+     - 663, 1,944
+     - 55
+     - 35
+   * - own-load moves at the clock tree, margin, tree locked (vmm-groute 5e023a15, taken on)
+     - 593.5 / 593.5 ps
+     - 48.0 ps
+     - +10.4, -7.8 ps
+     - 640, 1,803
+     - 98
+     - 50
+
+The last row was taken on to detailed routing for the drop under the stack, at the cost of more slow clock pins and port registers outside their window than the variant without moves. The full global route ended with zero overflow in every variant.
+
+RESULTS_PLACEHOLDER
