@@ -216,3 +216,33 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0 router violations; sign-off routing and LVS fail (patches lost when the database was written after extraction)
      - 27,412 cells, 52.69%
      - vmm_fifth_route.rst
+   * - vmm-eco e92a19a2, vmm-gds 506a86c7 on vmm-route 0fdb3ba4, signoff vmm (whole, --record), own checks
+     - 61643e2
+     - ECO of the fifth top with extraction in a child process
+     - +16.2 ps, extracted
+     - 0
+     - +1.9 ps at FF (flow), +2.8 ps in sign-off
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass; SIGNOFF OPEN (ir, electrical)
+     - 27,412 cells, 52.69%
+     - vmm_sixth_route.rst
+   * - vmm-cts and vmm-groute of six variants (experiment clones)
+     - fd6d973 to 0e34811
+     - global routing
+     - +0.1 to +13.3 ps at global routing
+     - 0
+     - -9.9 to +3.3 ps at global routing
+     - 0
+     - not routed
+     - latest flip-flop 589.8 to 640.4 ps at SS
+     - vmm_sixth_route.rst
+   * - vmm-cts 9d5312c2, vmm-groute 5e023a15, vmm-route (experiment clone)
+     - 0e34811
+     - detailed routing of the sixth top; its ECO stopped at 2,913 violations
+     - +10.4 ps at global routing, -19.0 ps extracted
+     - 0 at global routing, -19.0 ps extracted
+     - -7.8 ps at global routing, -10.7 ps extracted
+     - 0
+     - 61 router violations at SRAM 3's east edge
+     - 640 slew and 1,803 hold buffers at global routing
+     - vmm_sixth_route.rst

@@ -120,4 +120,48 @@ Each row is the global-route stage's own report after its repair step (build/vmm
 
 The last row was taken on to detailed routing for the drop under the stack, at the cost of more slow clock pins and port registers outside their window than the variant without moves. The full global route ended with zero overflow in every variant.
 
-RESULTS_PLACEHOLDER
+Detailed routing and ECO of the sixth top
+-----------------------------------------
+
+Detailed routing of the chosen variant (vmm-route, commit 0e34811, 54 minutes) ended at 61 violations (19227 5076 4598 852 378 248 190 144 112 92 61 by round), all at SRAM 3's east edge and north-east corner (x 180 to 210 um, y 30 to 60 um), with setup -19.0 ps at SS, hold -10.7 ps at FF and the latest flip-flop at 594.6 ps extracted. The fifth top had ended at 17 in the same place.
+
+The ECO's repair then found 53 slew violations in place of 144 and added 38 buffers and 30 hold buffers; 136 nets were routed again, against 316 on the fifth top. The router stopped twice with DRT-1231, on the scan-enable pins of two flip-flops in the middle cluster, and the ECO laid every net of those flip-flops again, their clock leaves and scan-enable nets among them. The next route then began at 7,027 violations and stood at 2,913 after five rounds (7027 3360 3188 2950 2913), where the fifth top's incremental route had gone 5079 334 223 7 6 6 0. The run was stopped there, since it was heading for the ECO's fallback of laying every signal wire again. A second ECO that keeps the clock nets' wires in that step (an uncommitted variant of flow/vmm/eco.tcl) went 6966 3347 3201 in its first three rounds: the clock leaves were not the cause, and the scan-enable nets of the middle cluster are the first suspects. It had not finished when this record was written. The sixth top has no final database, and no sign-off ran on it.
+
+Sign-off of the fifth top with its patches
+------------------------------------------
+
+The final database is therefore the fifth top's, routed at commit ac06509 (vmm-route 0fdb3ba4) and taken through the ECO of commit 61643e2 (vmm-eco e92a19a2, vmm-gds 506a86c7), in the release build with the flow files of commit 61643e2.
+
+- `signoff run signoff/vmm.toml --record` (four jobs, 3,003 s): ``SIGNOFF OPEN vmm (not signed off): 26 passed; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record``. Routing, DRC (173 of 864 windows), LVS, slack (setup +16.2 ps, hold +2.8 ps), clocks, equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants, power (114.83 mW), macros, grid, corners, parasitics, SDC, exceptions, levels and goals pass. Electrical stays open on 90 pins over their slew limit at SS (worst 0.884 ns), the drop on VSS at 1.518%. Its figures are in runs/signoff.csv.
+- Own checks (`make signoff SIGNOFF_STEPS="layout-vmm sta-step scan-step handoff-step"`): layout targets 7 of 7 (27,412 cells, utilization 52.69%, SLVT 7.0%); flat timing passes in both modes at SS and FF (SS func setup +16.2 ps, hold +0.8 ps; FF func hold +1.5 ps; FF shift hold +5.8 ps); the latest flip-flop arrives at 592.9 ps against 595 ps and the tiles' at 209.1 ps after their pin; port registers: 274 of 1,060 outside 565 to 595 ps at SS and 197 outside at FF (fail); clock-tree slew: 71 pins over 60 ps at SS, 29 at TT and 26 at FF, worst 137.1 ps at clkdelay_35/A (fail); the scan shift through all nine chains passes (1,215 s); make handoff passes.
+- The lane's stages are those of release 1.0, and its whole run gave SIGNOFF PASS (27 checks) at commit ac06509 (runs/vmm_fifth_route.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth top, ECO of commit ac06509
+     - fifth top, ECO of commit 61643e2
+   * - sign-off verdict
+     - FAIL: routing, DRC, LVS (and stale pending rows)
+     - OPEN: ir, electrical
+   * - routing, DRC, LVS
+     - fail (patches lost)
+     - pass
+   * - pins over their slew limit at SS
+     - 90, worst 0.884 ns
+     - 90, worst 0.884 ns
+   * - drop on VSS
+     - 1.518%
+     - 1.518%
+   * - sign-off setup at SS, hold
+     - +16.2 ps, pass
+     - +16.2 ps, +2.8 ps
+   * - port registers outside, SS and FF
+     - 274, 197
+     - 274, 197
+   * - clock-tree pins over 60 ps at SS
+     - 71
+     - 71
+
+Next: find why the ECO's route stalls once a scan flip-flop's nets are laid again (the scan-enable nets of the middle cluster), or give the router those pins' access without laying their nets again; then take the sixth top's database through the ECO and sign-off, where the slew margin and the spread stack should close electrical and the drop. The slow clock pins on nets inside the tree need a repeater that does not load the gate outputs above them.
