@@ -445,4 +445,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open on the top as built from the current commit, the fifth routed top (runs/vmm_fifth_route.rst): routing and LVS, which fail because its ECO wrote the database after extraction and lost the router's patches, pin slews, static drop (VSS 1.518%), port register arrival and the clock-tree slew. Its sign-off slack and clock checks, flat timing and the insertion limit pass. The release 1.0 figures in this document come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top's final database, the fifth routed top taken through the ECO of commit 61643e2 (runs/vmm_sixth_route.rst): pin slews (90 pins over their limit at SS), static drop (VSS 1.518%), port register arrival and the clock-tree slew. On that database the sign-off gives SIGNOFF OPEN with routing, DRC, LVS, slack and clocks passing, and flat timing and the insertion limits pass. The release 1.0 figures in this document come from the fourth top (runs/release_1_0.rst), and the views that make handoff builds from the current commit come from the fifth top's final database. The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.

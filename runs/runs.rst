@@ -236,7 +236,7 @@ Each row is one run of the flow, named by its make target and the first eight di
      - not routed
      - latest flip-flop 589.8 to 640.4 ps at SS
      - vmm_sixth_route.rst
-   * - vmm-cts 9d5312c2, vmm-groute 5e023a15, vmm-route (experiment clone)
+   * - vmm-cts 9d5312c2, vmm-groute 5e023a15, vmm-route 3aded9a1 (experiment clone)
      - 0e34811
      - detailed routing of the sixth top; its ECO stopped at 2,913 violations
      - +10.4 ps at global routing, -19.0 ps extracted

@@ -6,9 +6,9 @@ The planned size is corrected from the first estimate: each lane synthesizes to 
 
 Release 1.0 is commit 1bc68cb. From a clean clone of it, `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views in 3 h 25 min and ran the sign-off and the project's own checks (runs/release_1_0.rst). The design is not signed off: the lane gives SIGNOFF PASS, also with `signoff run --release`, but the top gives SIGNOFF FAIL, on a hold miss of 1.7 ps at SS on two SRAM read paths, with the drop (VSS 1.547% against 1.5%), the clock slew at two register pins at TT (68.5 ps against 60 ps) and 84 pins over their slew limit open. With `signoff run --release`, which fails every open item, the top gives SIGNOFF FAIL on the same four checks. Of the project's own checks the layout targets of both levels, the scan shifts of the tile and of all nine chains of the top, the four-state reset check and the hand-off pass. Flat timing misses hold by 1.7 ps at SS and 0.7 ps at FF, the latest flip-flop arrives at 601.8 ps against 595 ps, 784 of 1,060 port registers lie outside their window at SS, and 64 clock-tree pins are over 60 ps at SS. Detailed routing of the fourth top ended at zero violations by itself, but the post-route ECO's reroute left 2,597, which the sign-off's DRC, drawing 173 of 864 windows, did not meet. Every miss stands in signoff/pending with its figure and cause, and runs/vmm_fourth_route.rst gives the causes that were found. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
-Since the release, the top has been laid out a fifth time at commit ac06509 (runs/vmm_fifth_route.rst): M7 straps over the SRAMs for the corner SRAM's drop, and a post-route ECO that trims the clock and mends hold by threshold-voltage flavour and routes its changes incrementally to zero router violations. On that database the sign-off's slack and clock checks, flat timing and the 595 ps insertion limit now pass, but its final database was written after extraction and lost the router's patches, so the sign-off's routing, DRC and LVS checks fail, and the drop (VSS 1.518%), pin slews, port register arrival and clock-tree slew still miss. The design is not signed off, and release 1.0 stays the release.
+Since the release, the top has been laid out a fifth time at commit ac06509 (runs/vmm_fifth_route.rst): M7 straps over the SRAMs for the corner SRAM's drop, and a post-route ECO that trims the clock and mends hold by threshold-voltage flavour and routes its changes incrementally to zero router violations. At commit 61643e2 the ECO extracts a copy of its database in a child process, so that the final database keeps the router's patches, and on that database `signoff run --record` gives SIGNOFF OPEN with 26 checks passing, routing, DRC, LVS, slack and clocks among them (runs/vmm_sixth_route.rst). Two items stay open: 90 pins over their slew limit at SS, on nets that the ECO's slew buffers detoured up a channel and back, and the drop on VSS, 1.518% against 1.5%, under a stack of clock buffers on the core's bottom rows. Of the own checks, flat timing, the 595 ps and 350 ps insertion limits, the layout targets, the scan shift and the hand-off pass; the port register window (274 of 1,060 outside at SS, 197 at FF) and the clock-tree slew (71 pins over 60 ps at SS) fail. A sixth top, with a slew margin at global-route repair, a locked tree during that repair and the stack spread, was routed at commit 0e34811, but its ECO's route stalled and it has no final database. The design is not signed off, and release 1.0 stays the release.
 
-<img src="runs/vmm_route.png" width="640" alt="fifth routed top level (commit ac06509): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
+<img src="runs/vmm_route.png" width="640" alt="fifth routed top level (routed at commit ac06509, final database of commit 61643e2): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
 ## Targets and measured results
 
@@ -37,17 +37,22 @@ Since the release, the top has been laid out a fifth time at commit ac06509 (run
 | top static IR drop (bumps on a 50 um grid) | 1.5% | VDD within, VSS 1.547% at the SRAM of lane 0 (open) | signoff vmm (whole) | 1bc68cb |
 | top equivalence, RTL, crossings, structure, gate-level simulation, mutants | pass | PASS | signoff vmm (whole) | 1bc68cb |
 
-### The fifth routed top
+### The fifth routed top with its patches (final database of commit 61643e2)
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| top setup and hold, extracted | >= 0 | sign-off slack passes; flat across the tiles setup +16.2 ps and hold +0.8 ps at SS func, hold +1.5 ps at FF func, shift passes | signoff vmm (whole, --record), scripts/sta_checks on vmm-eco be06d211 | ac06509 |
-| block insertion delay to any flop, SS | 595 ps | 592.9 ps | scripts/sta_checks on vmm-eco be06d211 | ac06509 |
-| port registers' clock arrival | 565 to 595 ps at SS | 274 of 1,060 outside at SS (548.5 to 579.7 ps), 197 outside at FF (open) | scripts/sta_checks on vmm-eco be06d211 | ac06509 |
-| clock slew at register clock pins, TT; every clock-tree pin | 60 ps | sign-off passes; own check: 71 tree pins over at SS, worst 137.1 ps (open) | signoff vmm (whole, --record), scripts/sta_checks | ac06509 |
-| top static IR drop | 1.5% | VDD within, VSS 1.518% at a clock buffer between SRAMs 3 and 4 (open) | signoff vmm (whole, --record) | ac06509 |
-| top slew, capacitance and fanout | within limits | 90 pins over at SS, worst 0.884 ns (open) | signoff vmm (whole, --record) | ac06509 |
-| top routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing, DRC (16,286 V1 enclosures and 2,924 corner spacings in 173 of 864 windows) and LVS (2 M2 wires) fail: patches lost, database written after extraction (open) | vmm-eco be06d211, signoff vmm (whole, --record) | ac06509 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: ir, electrical | signoff vmm (whole, --record) on vmm-eco e92a19a2 | 61643e2 |
+| top setup and hold, extracted | >= 0 | sign-off setup +16.2 ps, hold +2.8 ps; flat across the tiles setup +16.2 ps and hold +0.8 ps at SS func, hold +1.5 ps at FF func, shift passes | signoff vmm (whole, --record), scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
+| block insertion delay to any flop, SS | 595 ps | 592.9 ps | scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
+| lane insertion delay from its clock pin, SS | 350 ps | 209.1 ps in flat timing | scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
+| port registers' clock arrival | 565 to 595 ps at SS | 274 of 1,060 outside at SS (548.5 to 579.7 ps), 197 outside at FF (open) | scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
+| clock slew at register clock pins, TT; every clock-tree pin | 60 ps | sign-off passes; own check: 71 tree pins over at SS, 29 at TT, 26 at FF, worst 137.1 ps (open) | signoff vmm (whole, --record), scripts/sta_checks | 61643e2 |
+| top static IR drop | 1.5% | VDD within, VSS 1.518% at a clock buffer between SRAMs 3 and 4 (open) | signoff vmm (whole, --record) | 61643e2 |
+| top slew, capacitance and fanout | within limits | 90 pins over at SS, worst 0.884 ns (open); capacitance passes | signoff vmm (whole, --record) | 61643e2 |
+| top routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing, DRC (173 of 864 windows) and LVS pass | vmm-eco e92a19a2, signoff vmm (whole, --record) | 61643e2 |
+| top power at the workload | reported | 114.83 mW | signoff vmm (whole, --record) | 61643e2 |
+| layout targets of the top | pass | 7 of 7: 27,412 cells, utilization 52.69%, channels 11.610 um, SLVT 7.0% | scripts/check_layout on vmm-eco e92a19a2 | 61643e2 |
+| scan shift through all nine chains; hand-off | pass | pass (1,215 s); make handoff passes | make signoff steps scan-step, handoff-step | 61643e2 |
 | lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff lane (whole) | ac06509 |
 
 Figures of the first table come from the release run (runs/release_1_0.rst), in which make signoff rebuilt every database from a clean clone of commit 1bc68cb, and are copied from its reports. A figure with no run has not been measured.
@@ -91,4 +96,4 @@ Other targets, by level and stage:
     make vmm-synth vmm-floorplan vmm-place vmm-scan vmm-cts vmm-groute vmm-route vmm-netlist vmm-abstract
     make handoff handoff-views handoff-selftest vmm-bumps check-floorplan check-layout-lane check-layout-vmm sta-checks vmm-scan-shift
 
-Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/final.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The clock keeps its wires. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
+Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/final.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The clock keeps its wires. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
