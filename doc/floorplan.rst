@@ -431,7 +431,7 @@ The tree builder builds the tree of the top's registers from BUFx12 and BUFx12f 
 - The SRAMs, the tiles and the eight collect gates of the north strip leave the tree. Each gets a branch of its own from a buffer beside the clk pin. The branch climbs to a row 6 um above the SRAMs and runs along it, with a repeater every 60 um at most and a last one 8 um short of its pin, and the branches to the north strip climb the nearest channel. On the third top the branches ran along the core's bottom row, where their buffers, clustered at like distances from the root and far from both rails' bumps, had the worst static drop, and the SRAM pins, 50 um from their last repeater, saw 100 ps of slew. A collect gate drives one buffer, which drives a leaf buffer for every 16 registers.
 - The tree's latest group sets the arrival. A delay line of BUFx12 at the root brings it to 575 ps at SS, and chains of BUFx2 ahead of each gate, branch and leaf buffer bring every other group up to it, first whole domains and then single leaf groups. Small buffers keep their ratio to the tree's buffers between corners, where hold buffers used as padding spread the fast corner by 80 ps.
 
-After the tree is built, every leaf net whose sinks spread over more than 60 um is split along its longer side, each part with a copy of its driver. Then every tree buffer whose farthest load lies more than 60 um away is moved towards its loads, to the point where its input wire and its longest output wire are about as long. The tree builder had left the west end's last buffers next to their driver and 150 um from their loads, which then saw 150 ps of slew and came about 50 ps after the rest (622 ps at global routing); with the move, the tree's latest group is a tile branch and the flip-flops spread over 38 ps at the tree stage instead of 63 ps. At this stage only, a tree buffer in the core's bottom 10 um that has three or more others within 3 um goes 60% of the way towards its own loads, however near they are: that band lies 40 um from the nearest ground bumps, and on the fifth routed top eight level-5 buffers of the register tree, stacked there between SRAMs 3 and 4, gave the block's worst static drop (VSS 1.518%). Moved to the point that balances their wires they stayed one stack, and moved again at global routing they left the tree unbalanced (runs/vmm_sixth_route.rst). The repeaters that repair_clock_nets put half-way down such nets otherwise clocked their registers about 100 ps after their neighbours. A leaf group that the padding took past the target gives delay cells back.
+After the tree is built, every leaf net whose sinks spread over more than 60 um is split along its longer side, each part with a copy of its driver. Then every tree buffer whose farthest load lies more than 60 um away is moved towards its loads, to the point where its input wire and its longest output wire are about as long. The tree builder had left the west end's last buffers next to their driver and 150 um from their loads, which then saw 150 ps of slew and came about 50 ps after the rest (622 ps at global routing); with the move, the tree's latest group is a tile branch and the flip-flops spread over 38 ps at the tree stage instead of 63 ps. The repeaters that repair_clock_nets put half-way down such nets otherwise clocked their registers about 100 ps after their neighbours. A leaf group that the padding took past the target gives delay cells back.
 
 The collect and operand gates' copies share their gate's enable net, so repair_design runs after the split. The enable of the eight collect copies, driven by one INVx1, otherwise had a slew of 1.3 ns at SS after routing.
 
@@ -460,7 +460,7 @@ Routing
 
 Signals route on M2 to M7 and the clock on M4 to M7. The global router keeps only the clock's inner nets to that range, and leaf nets, which reach registers, route on M2 and M3 like signals. The tree's default rules come off before global routing, and every layer takes an adjustment of 0.10 rather than the platform's 0.25, because the wires across the middle of the south strip overflowed by 444 at 0.15 (runs/vmm_routing_congestion.rst). Global routing then has no overflow.
 
-With global-route parasitics the flip-flops arrived about 90 ps later than the tree stage had estimated, and up to 100 ps apart, because the estimate took every clock wire as M5 (runs/vmm_clock_rebalance.rst). The clock is therefore balanced again after global routing. Tree buffers far from their loads are moved towards them again on these parasitics, and leaf nets whose farthest sink sees more than 45 ps of slew at SS are split, aiming under the typical corner's clock-pin limit of 60 ps. Then, in up to six rounds with incremental global routing between them, every domain and leaf group gives back the delay cells that make it late and early groups get more, towards 575 ps. The chains are reordered along the tree, and timing is repaired on the same parasitics, with the scan enable free, slew with a 25% margin, since the fifth top's routed nets came out up to 1.3 times their estimate in slew. The tree's cells, drivers and sinks, stay locked while repair's buffers are legalised: with the margin's 646 buffers and the tree free, the latest flip-flop moved from 596.5 to 626.0 ps over the repair step, and with the tree locked it did not move. On the third top this added 2,102 hold buffers where the second top had 9,320 (runs/vmm_third_route.rst). The third top also put repeaters from repair_clock_nets on clock nets over 80 um at this point. Those BUFx6f cells, on the nets that feed split leaf drivers far from the tree, made their groups later, up to 665 ps, and left 128 clock pins over 60 ps at SS, so the step was taken out again. The stage's report ends with the clock pins over 60 ps and the port registers' arrival against the 565 to 595 ps window at SS, so that both are judged before detailed routing. With the moves and the raised branches, global routing gave setup +8.9 ps, hold -0.6 ps, the latest flip-flop at 593.7 ps, 21 of 1,060 port registers outside the window and 57 clock pins over 60 ps, against 622.0 ps and 148 pins before, with 1,488 hold buffers (runs/vmm_fourth_route.rst).
+With global-route parasitics the flip-flops arrived about 90 ps later than the tree stage had estimated, and up to 100 ps apart, because the estimate took every clock wire as M5 (runs/vmm_clock_rebalance.rst). The clock is therefore balanced again after global routing. Tree buffers far from their loads are moved towards them again on these parasitics, and leaf nets whose farthest sink sees more than 45 ps of slew at SS are split, aiming under the typical corner's clock-pin limit of 60 ps. Then, in up to six rounds with incremental global routing between them, every domain and leaf group gives back the delay cells that make it late and early groups get more, towards 575 ps. The chains are reordered along the tree, and timing is repaired on the same parasitics, with the scan enable free. A sixth top was laid out with three more steps: a 25% slew margin in this repair, the tree's cells locked while repair's buffers are legalised, and crowded tree buffers in the core's bottom band moved towards their own loads as the tree is built (runs/vmm_sixth_route.rst). Its detailed route ended at 61 violations and its ECO's route stalled, so the flow keeps the fifth top's steps until those are settled. On the third top this added 2,102 hold buffers where the second top had 9,320 (runs/vmm_third_route.rst). The third top also put repeaters from repair_clock_nets on clock nets over 80 um at this point. Those BUFx6f cells, on the nets that feed split leaf drivers far from the tree, made their groups later, up to 665 ps, and left 128 clock pins over 60 ps at SS, so the step was taken out again. The stage's report ends with the clock pins over 60 ps and the port registers' arrival against the 565 to 595 ps window at SS, so that both are judged before detailed routing. With the moves and the raised branches, global routing gave setup +8.9 ps, hold -0.6 ps, the latest flip-flop at 593.7 ps, 21 of 1,060 port registers outside the window and 57 clock pins over 60 ps, against 622.0 ps and 148 pins before, with 1,488 hold buffers (runs/vmm_fourth_route.rst).
 
 Fill goes in before detailed routing, which runs on eight threads and stops after ten rounds. The first routed top kept 92 violations at the north-east corner of SRAM 3, and with extracted parasitics its setup slack is -47.8 ps at SS and its hold slack -60.0 ps at FF, with the flip-flops' clock at 543.5 to 681.6 ps at SS (runs/vmm_first_signoff.rst). The clock comes out about 90 ps later than at placement parasitics, because its padding and leaf nets route on M2 to M4 through the middle of the south strip rather than on M5 as estimated.
 
