@@ -6,7 +6,7 @@ The planned size is corrected from the first estimate: each lane synthesizes to 
 
 Release 1.0 is commit 1bc68cb. From a clean clone of it, `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views in 3 h 25 min and ran the sign-off and the project's own checks (runs/release_1_0.rst). The design is not signed off: the lane gives SIGNOFF PASS, also with `signoff run --release`, but the top gives SIGNOFF FAIL, on a hold miss of 1.7 ps at SS on two SRAM read paths, with the drop (VSS 1.547% against 1.5%), the clock slew at two register pins at TT (68.5 ps against 60 ps) and 84 pins over their slew limit open. With `signoff run --release`, which fails every open item, the top gives SIGNOFF FAIL on the same four checks. Of the project's own checks the layout targets of both levels, the scan shifts of the tile and of all nine chains of the top, the four-state reset check and the hand-off pass. Flat timing misses hold by 1.7 ps at SS and 0.7 ps at FF, the latest flip-flop arrives at 601.8 ps against 595 ps, 784 of 1,060 port registers lie outside their window at SS, and 64 clock-tree pins are over 60 ps at SS. Detailed routing of the fourth top ended at zero violations by itself, but the post-route ECO's reroute left 2,597, which the sign-off's DRC, drawing 173 of 864 windows, did not meet. Every miss stands in signoff/pending with its figure and cause, and runs/vmm_fourth_route.rst gives the causes that were found. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
-Since the release, the top has been laid out a fifth time at commit ac06509 (runs/vmm_fifth_route.rst): M7 straps over the SRAMs for the corner SRAM's drop, and a post-route ECO that trims the clock and mends hold by threshold-voltage flavour and routes its changes incrementally to zero router violations. At commit 61643e2 the ECO extracts a copy of its database in a child process, so that the final database keeps the router's patches, and on that database `signoff run --record` gives SIGNOFF OPEN with 26 checks passing, routing, DRC, LVS, slack and clocks among them (runs/vmm_sixth_route.rst). Two items stay open: 90 pins over their slew limit at SS, on nets that the ECO's slew buffers detoured up a channel and back, and the drop on VSS, 1.518% against 1.5%, under a stack of clock buffers on the core's bottom rows. Of the own checks, flat timing, the 595 ps and 350 ps insertion limits, the layout targets, the scan shift and the hand-off pass; the port register window (274 of 1,060 outside at SS, 197 at FF) and the clock-tree slew (71 pins over 60 ps at SS) fail. A sixth top, with a slew margin at global-route repair, a locked tree during that repair and the stack spread, was routed at commit 0e34811, but its ECO's route stalled and it has no final database. The design is not signed off, and release 1.0 stays the release.
+Since the release, the top has been laid out a fifth time at commit ac06509 (runs/vmm_fifth_route.rst): M7 straps over the SRAMs for the corner SRAM's drop, and a post-route ECO that trims the clock and mends hold by threshold-voltage flavour and routes its changes incrementally to zero router violations. At commit 61643e2 the ECO extracts a copy of its database in a child process, so that the final database keeps the router's patches, and on that database `signoff run --record` gives SIGNOFF OPEN with 26 checks passing, routing, DRC, LVS, slack and clocks among them (runs/vmm_sixth_route.rst). Two items stay open: 90 pins over their slew limit at SS, on nets that the ECO's slew buffers detoured up a channel and back, and the drop on VSS, 1.518% against 1.5%, under a stack of clock buffers on the core's bottom rows. Of the own checks, flat timing, the 595 ps and 350 ps insertion limits, the layout targets, the scan shift and the hand-off pass; the port register window (274 of 1,060 outside at SS, 197 at FF) and the clock-tree slew (71 pins over 60 ps at SS) fail. A sixth top, with a slew margin at global-route repair, a locked tree during that repair and the stack spread, was routed at commit 0e34811, but its ECO's route stalled and it has no final database; those steps are out of the current flow, which rebuilds the fifth top. The design is not signed off, and release 1.0 stays the release.
 
 <img src="runs/vmm_route.png" width="640" alt="fifth routed top level (routed at commit ac06509, final database of commit 61643e2): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
