@@ -1,6 +1,21 @@
 Hand-off views
 ==============
 
+Fifth routed top with its patches
+---------------------------------
+
+make signoff's hand-off step (`SIGNOFF_STEPS="scan-step handoff-step"`) in the release build, with the flow files of commit 61643e2, on the routed lane (lane-route 3d380505) and the fifth routed top after the ECO of commit 61643e2 (vmm-route 0fdb3ba4, vmm-eco e92a19a2). It passed. The manifest names the release build's commit at the time and marks it dirty, because the flow files were those of 61643e2::
+
+    collect: 46 files in build/handoff, commit ea7ac2b-dirty
+    sdc check: build/handoff_work/sdc/vmm_func_SS.sdc reads cleanly, 1101 ports and the worst slacks agree within 0.001 ps
+    VDD drop 8.72 mV, 1.380% of 0.63 V, limit 1.5%: within
+    VSS drop 10.10 mV, 1.600% of 0.63 V, limit 1.5%: over
+    VDD drop 10.60 mV, 1.380% of 0.77 V, limit 1.5%: within
+    VSS drop 11.20 mV, 1.450% of 0.77 V, limit 1.5%: within
+    slices check: 681 registers where the flow's slice stage placed them
+
+The top's timing reports read setup +16.2 ps and hold +2.8 ps in func at SS, setup +247.3 ps and hold +3.1 ps in func at FF, and hold +23.5 ps (SS) and +5.8 ps (FF) in shift, with no violating endpoint. The drop at SS with the workload's activity is over the top's 1.5% on VSS, as in the sign-off (1.518% at its own power corner). The lane's reports and drops are unchanged.
+
 Release run
 -----------
 
