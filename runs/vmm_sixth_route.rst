@@ -125,7 +125,7 @@ Detailed routing and ECO of the sixth top
 
 Detailed routing of the chosen variant (vmm-route, commit 0e34811, 54 minutes) ended at 61 violations (19227 5076 4598 852 378 248 190 144 112 92 61 by round), all at SRAM 3's east edge and north-east corner (x 180 to 210 um, y 30 to 60 um), with setup -19.0 ps at SS, hold -10.7 ps at FF and the latest flip-flop at 594.6 ps extracted. The fifth top had ended at 17 in the same place.
 
-The ECO's repair then found 53 slew violations in place of 144 and added 38 buffers and 30 hold buffers; 136 nets were routed again, against 316 on the fifth top. The router stopped twice with DRT-1231, on the scan-enable pins of two flip-flops in the middle cluster, and the ECO laid every net of those flip-flops again, their clock leaves and scan-enable nets among them. The next route then began at 7,027 violations and stood at 2,913 after five rounds (7027 3360 3188 2950 2913), where the fifth top's incremental route had gone 5079 334 223 7 6 6 0. The run was stopped there, since it was heading for the ECO's fallback of laying every signal wire again. A second ECO that keeps the clock nets' wires in that step (an uncommitted variant of flow/vmm/eco.tcl) went 6966 3347 3201 2942 2928 2886 2863 2860 2860 in its first nine rounds: the clock leaves were not the cause. Whether the laid-again scan-enable nets of the middle cluster or the state in which the stopped router left the database causes the stall was not found; neither was examined. That run was left going towards the ECO's fallback and had not finished when this record was written. The sixth top has no final database, and no sign-off ran on it. Its three steps (the slew margin, the locked tree and the spread stack) were taken out of the flow again at commit fcb1d68, so that make rebuilds the final database below from the current commit.
+The ECO's repair then found 53 slew violations in place of 144 and added 38 buffers and 30 hold buffers; 136 nets were routed again, against 316 on the fifth top. The router stopped twice with DRT-1231, on the scan-enable pins of two flip-flops in the middle cluster, and the ECO laid every net of those flip-flops again, their clock leaves and scan-enable nets among them. The next route then began at 7,027 violations and stood at 2,913 after five rounds (7027 3360 3188 2950 2913), where the fifth top's incremental route had gone 5079 334 223 7 6 6 0. The run was stopped there, since it was heading for the ECO's fallback of laying every signal wire again. A second ECO that keeps the clock nets' wires in that step (an uncommitted variant of flow/vmm/eco.tcl) ended its twelve rounds at 2,798 (6966 3347 3201 2942 2928 2886 2863 2860 2860 2860 2804 2808 2798): the clock leaves were not the cause. Whether the laid-again scan-enable nets of the middle cluster or the state in which the stopped router left the database causes the stall was not found; neither was examined. The ECO then began its fallback, laying the wires of 27,856 nets again from the guides, and was stopped there, since it could not finish and be signed off within the session. The sixth top has no final database, and no sign-off ran on it. Its three steps (the slew margin, the locked tree and the spread stack) were taken out of the flow again at commit fcb1d68, so that make rebuilds the final database below from the current commit.
 
 Sign-off of the fifth top with its patches
 ------------------------------------------
