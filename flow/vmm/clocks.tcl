@@ -631,12 +631,35 @@ proc split_slow_leaves {limit {span_limit 1e9}} {
 # wire are about as long; the builder left the west end's last buffers 150 um from their loads, next to their
 # driver, and their loads saw a 150 ps edge and came 50 ps late
 # the branches to the srams, tiles and gates, and the delay cells, keep their places
-proc centre_long_drivers {limit} {
+# with crowds set (once, as the tree is built), a buffer in the core's bottom 10 um with three or more others
+# within 3 um goes most of the way towards its own loads: that band lies 40 um from the nearest ground bumps, and
+# on the fifth routed top eight level-5 buffers of the register tree stood there on the bottom rows between SRAMs
+# 3 and 4, and their clock current gave the worst static drop, VSS 1.518% against about 1.0% around them; moved
+# to the balance point instead, they stayed one stack, and moved again at global route, they left the tree
+# unbalanced (latest flop 596.5 against 589.8 ps)
+proc tree_buffers_driving {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found_xy x y
+    lappend found [list $x $y]
+  }
+  return $found
+}
+
+proc centre_long_drivers {limit {crowds 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
+  set crowded 0
+  set core_bottom [[$block getCoreArea] yMin]
   foreach pass {1 2 3} {
     set count 0
+    set places [tree_buffers_driving $block]
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
       set driver [$net getFirstOutput]
@@ -648,6 +671,14 @@ proc centre_long_drivers {limit} {
       if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} continue
       lassign [$driver getAvgXY] found x y
       lassign [[$input getFirstOutput] getAvgXY] found source_x source_y
+      set neighbours -1
+      foreach place $places {
+        lassign $place other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= 3 * $dbu} {
+          incr neighbours
+        }
+      }
+      set crowd [expr {$crowds && $neighbours >= 3 && $y < $core_bottom + 10 * $dbu}]
       set far 0
       set sum_x 0
       set sum_y 0
@@ -660,9 +691,22 @@ proc centre_long_drivers {limit} {
         incr sum_y $load_y
         incr loads
       }
-      if {$loads == 0 || $far <= $limit * $dbu} continue
+      if {$loads == 0 || ($far <= $limit * $dbu && !$crowd)} continue
       set centre_x [expr {$sum_x / $loads}]
       set centre_y [expr {$sum_y / $loads}]
+      if {$crowd && $far <= $limit * $dbu} {
+        # out of a crowd: buffers of one source share their balance point, so each goes most of the way to its
+        # own loads instead
+        set new_x [expr {int($x + 0.6 * ($centre_x - $x))}]
+        set new_y [expr {int($y + 0.6 * ($centre_y - $y))}]
+        if {abs($new_x - $x) + abs($new_y - $y) < 2 * $dbu} continue
+        lassign [$inst getLocation] left bottom
+        $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
+        $inst setPlacementStatus PLACED
+        incr count
+        incr crowded
+        continue
+      }
       # the point between driver and loads' centre where the wire in and the farthest wire out are about equal
       set best ""
       for {set step 0} {$step <= 20} {incr step} {
@@ -691,7 +735,7 @@ proc centre_long_drivers {limit} {
     incr moved $count
     if {$count == 0} break
   }
-  puts "clock: $moved moves of tree buffers towards loads over $limit um away"
+  puts "clock: $moved moves of tree buffers towards loads over $limit um away or out of a crowd ($crowded of them)"
   return $moved
 }
 

@@ -81,7 +81,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
-centre_long_drivers 60
+centre_long_drivers 60 1
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

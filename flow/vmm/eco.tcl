@@ -1,3 +1,13 @@
+# Post-route ECO of the top, in phases of their own processes, driven by flow/vmm/eco.sh:
+#   ECO_PHASE=repair  reads the routed database, trims the clock and hold by flavour, repairs on the extracted
+#                     parasitics, places and globally routes the changes, and writes build/vmm/eco_unrouted.odb
+#   (flow/vmm/eco_route.tcl routes that database in a new process and writes build/vmm/eco_routed.odb)
+#   ECO_PHASE=finish  reads the routed result, extracts it, and either writes the final database or lays a repair
+#                     round (or every signal wire, when the incremental route left violations) for the next route
+# A phase that wants another route writes build/vmm/eco_next.txt and exits with status 4. Each detailed route
+# runs in a new process, since the router keeps its state between calls in one session: on the sixth top, a
+# route that had stopped with DRT-1231 left its markers and its half-done round behind, and the next call in the
+# same session began from them and stalled at 2,798 violations.
 source flow/common/openroad.tcl
 source flow/common/corners.tcl
 source flow/common/slice.tcl
@@ -10,9 +20,18 @@ source flow/vmm/trim.tcl
 set out $::env(OUT)
 set_thread_count $threads
 set report $out/eco_timing.txt
-file delete $report
-
-read_db $out/routed.odb
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair"}]
+if {$phase eq "repair"} {
+  file delete $report
+  foreach name {eco_unrouted.odb eco_routed.odb eco_next.txt eco_route_result.txt eco_noaccess.txt} {
+    file delete $out/$name
+  }
+  read_db $out/routed.odb
+} elseif {$phase eq "finish"} {
+  read_db $out/eco_routed.odb
+} else {
+  error "eco: unknown phase $phase"
+}
 set corners {SS FF}
 set tile_views {SS build/lane/vmm_lane_slow.lib FF build/lane/vmm_lane_fast.lib}
 read_corner_views $corners $vts
@@ -27,6 +46,120 @@ set_dont_use $dont_use
 set groups [clock_sink_groups]
 set internal [dict create SS [expr {1.05 * [clock_tree_latency [dict get $tile_views SS] max]}] \
   FF [expr {0.95 * [clock_tree_latency [dict get $tile_views FF] min]}]]
+
+set block [ord::get_db_block]
+set fill_cells {}
+foreach vt $vts {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells [cell_name $base $vt]
+  }
+}
+# a cell that only changed flavour keeps its place and its wires, since the three flavours share one layout
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} base
+  return [list $base [$inst getLocation]]
+}
+# only new and resized cells move, since legalizing around them moved so many neighbours on the previous top that
+# 2,355 nets lost their wires and the router started again from 8,810 violations
+proc place_new_cells {} {
+  global before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [footprint $inst] 0] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the nets of every cell that is new, resized or moved since the footprints in before
+proc changed_nets {} {
+  global before
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc report_line {line} {
+  global report
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+}
+
+# the database for the next route, and what that route is; the phase then ends with status 4
+proc hand_to_router {kind iterations round nets} {
+  global out fill_cells
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  write_db $out/eco_unrouted.odb
+  file delete $out/eco_noaccess.txt
+  set handle [open $out/eco_next.txt w]
+  puts $handle [list kind $kind iterations $iterations round $round nets $nets]
+  close $handle
+  exit 4
+}
+
+# every signal wire but the clock tree's is laid again from the global route's guides, as the route stage lays
+# them, and the clock keeps the wires that the trim was measured on
+proc clear_signal_wires {} {
+  set block [ord::get_db_block]
+  set clock_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
+  foreach inst [trim_tree] {
+    set out_term [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    dict set clock_nets [[$out_term getNet] getName] 1
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: the wires of $cleared nets laid again"
+}
+
+# extraction from a copy of the database in a child process: extract_parasitics drops the detailed router's
+# patches from the database that it reads, and the fifth top, extracted in this session and written after it,
+# lost 18,633 Min_Area patches on M2 at sign-off; this database stays unextracted until it is written
+proc extract_copy {} {
+  global out corners
+  write_db $out/eco_extract.odb
+  exec env ODB=$out/eco_extract.odb SPEF=$out/final.spef openroad -no_init -exit flow/vmm/extract.tcl >@ stdout 2>@ stderr
+  file delete $out/eco_extract.odb
+  foreach corner $corners {
+    read_spef -corner $corner $out/final.spef
+  }
+}
+# the worst setup and hold paths, found afresh; each slack is read before the next search, which frees the path
+# ends of the one before
+proc worst_slacks {} {
+  set setup_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set setup [list [sta::time_sta_ui [$setup_end slack]] [get_full_name [$setup_end pin]]]
+  set hold_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  set hold [list [sta::time_sta_ui [$hold_end slack]] [get_full_name [$hold_end pin]]]
+  return [list {*}$setup {*}$hold]
+}
+
+
+if {$phase eq "repair"} {
 foreach corner $corners {
   read_spef -corner $corner $out/routed.spef
 }
@@ -69,33 +202,9 @@ trim_hold 3.0 25.0 $report
 report_corners trimmed $report
 
 # repair on the extracted timing, with the scan enable free as at the clock tree
-set block [ord::get_db_block]
-# a cell that only changed flavour keeps its place and its wires, since the three flavours share one layout
-proc footprint {inst} {
-  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} base
-  return [list $base [$inst getLocation]]
-}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
-}
-# only new and resized cells move, since legalizing around them moved so many neighbours on the previous top that
-# 2,355 nets lost their wires and the router started again from 8,810 violations
-proc place_new_cells {} {
-  global before
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [footprint $inst] 0] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -115,200 +224,84 @@ report_hold_classes $report
 place_new_cells
 
 # the wires of every net whose cells are new, resized or moved are routed again
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach name $clock_rewired_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set nets $name $net
-  }
-}
+set nets [changed_nets]
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental
-
-set fill_cells {}
-foreach vt $vts {
-  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells [cell_name $base $vt]
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# eight threads whatever THREADS says, as in the routing stage
-# the router stops with DRT-1231 on a pin of an unchanged cell whose net it routes again, since it finds access
-# points only for changed cells; that cell's nets lose their wires too, and the router runs again
-set_thread_count 8
-set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$out/eco.log"}]
-proc eco_detailed_route {iterations} {
-  global out log block
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $iterations} message]} break
-    set handle [open $log r]
-    set text [read $handle]
-    close $handle
-    set cells {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst ne "NULL" && $inst ni $cells} {
-        lappend cells $inst
-      }
-    }
-    if {$attempt > 5 || ![llength $cells]} {
-      error "eco: detailed routing failed: $message"
-    }
-    foreach inst $cells {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    puts "eco: routing again without the wires of [llength $cells] cells' nets"
-  }
-  set handle [open $out/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $violations
-}
+report_line "eco: [dict size $nets] nets routed again"
 # the incremental route first, which also takes up what the route stage left; the fourth top's stalled at 2,597
-# violations round 722 nets and 362 new cells, so for more than 600 nets, or if any violation is left, every
-# signal wire but the clock tree's is laid again from the global route's guides, as the route stage lays them,
-# and the clock keeps the wires that the trim was measured on
-set violations -1
+# violations round 722 nets and 362 new cells, so for more than 600 nets every signal wire is laid again
 if {[dict size $nets] <= 600} {
-  set violations [eco_detailed_route 12]
-  set line "eco: $violations violations after the incremental route"
-  puts $line
-  set handle [open $report a]
-  puts $handle $line
-  close $handle
+  hand_to_router incremental 12 0 [dict size $nets]
 }
-if {$violations != 0} {
-  set clock_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
-  foreach inst [trim_tree] {
-    set out_term [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-    dict set clock_nets [[$out_term getNet] getName] 1
-  }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "eco: the wires of $cleared nets laid again"
-  set violations [eco_detailed_route 10]
+clear_signal_wires
+hand_to_router full 10 0 [dict size $nets]
 }
-set_thread_count $threads
-set line "eco: $violations violations"
-puts $line
-set handle [open $report a]
-puts $handle $line
+
+# the route that the phase before asked for
+set handle [open $out/eco_next.txt]
+set routed [read $handle]
 close $handle
-
-check_top_chains $out/scan_order.txt
-
-# extraction from a copy of the database in a child process: extract_parasitics drops the detailed router's
-# patches from the database that it reads, and the fifth top, extracted in this session and written after it,
-# lost 18,633 Min_Area patches on M2 at sign-off; this database stays unextracted until it is written
-proc extract_copy {} {
-  global out corners
-  write_db $out/eco_extract.odb
-  exec env ODB=$out/eco_extract.odb SPEF=$out/final.spef openroad -no_init -exit flow/vmm/extract.tcl >@ stdout 2>@ stderr
-  file delete $out/eco_extract.odb
-  foreach corner $corners {
-    read_spef -corner $corner $out/final.spef
+set handle [open $out/eco_route_result.txt]
+set violations [string trim [read $handle]]
+close $handle
+set round [dict get $routed round]
+switch [dict get $routed kind] {
+  incremental {
+    report_line "eco: $violations violations after the incremental route"
+    if {$violations != 0} {
+      remove_fillers
+      global_route -start_incremental
+      clear_signal_wires
+      hand_to_router full 10 0 [dict get $routed nets]
+    }
+    report_line "eco: $violations violations"
+  }
+  full {
+    report_line "eco: $violations violations"
+  }
+  round {
+    report_line "eco: repair round $round, [dict get $routed nets] nets routed again, $violations violations"
   }
 }
+check_top_chains $out/scan_order.txt
 extract_copy
-report_corners eco $report
-
-# the worst setup and hold paths, found afresh; each slack is read before the next search, which frees the path
-# ends of the one before
-proc worst_slacks {} {
-  set setup_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  set setup [list [sta::time_sta_ui [$setup_end slack]] [get_full_name [$setup_end pin]]]
-  set hold_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
-  set hold [list [sta::time_sta_ui [$hold_end slack]] [get_full_name [$hold_end pin]]]
-  return [list {*}$setup {*}$hold]
-}
+report_corners [expr {$round == 0 ? "eco" : "eco_round_$round"}] $report
 
 # repair rounds on the final wires while setup or hold misses: the router can lay a changed net far round the
 # middle cluster, and on the fifth top a 40 um net of a new slew buffer came out at 55 fF, 128 ps of setup short;
 # each round repairs on the extracted parasitics, places and routes only what changed, and extracts again
-for {set round 1} {$round <= 2} {incr round} {
+if {$round < 2} {
   lassign [worst_slacks] setup setup_pin hold hold_pin
-  set line [format "eco: after routing, setup %.1f ps into %s, hold %.1f ps into %s" $setup $setup_pin $hold $hold_pin]
-  puts $line
-  set handle [open $report a]
-  puts $handle $line
-  close $handle
-  if {$setup >= 0 && $hold >= 0} break
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [footprint $inst]
-  }
-  remove_fillers
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  # sizing only for setup: rebuffering builds its trees from global routes, which after a detailed route stopped
-  # with RSZ-0074 (a route to 11 of 12 pins) on the fifth top
-  if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning} message]} {
-    puts "eco: setup repair stopped: $message"
-  }
-  if {[catch {repair_timing -hold -hold_margin 2} message]} {
-    puts "eco: hold repair stopped: $message"
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  place_new_cells
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
+  report_line [format "eco: after routing, setup %.1f ps into %s, hold %.1f ps into %s" $setup $setup_pin $hold $hold_pin]
+  if {$setup < 0 || $hold < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [footprint $inst]
+    }
+    remove_fillers
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    # sizing only for setup: rebuffering builds its trees from global routes, which after a detailed route stopped
+    # with RSZ-0074 (a route to 11 of 12 pins) on the fifth top
+    if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning} message]} {
+      puts "eco: setup repair stopped: $message"
+    }
+    if {[catch {repair_timing -hold -hold_margin 2} message]} {
+      puts "eco: hold repair stopped: $message"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    place_new_cells
+    set nets [changed_nets]
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
+    hand_to_router round 12 [expr {$round + 1}] [dict size $nets]
   }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  set_thread_count 8
-  set violations [eco_detailed_route 12]
-  set_thread_count $threads
-  set line "eco: repair round $round, [dict size $nets] nets routed again, $violations violations"
-  puts $line
-  set handle [open $report a]
-  puts $handle $line
-  close $handle
-  extract_copy
-  report_corners "eco_round_$round" $report
 }
 
 # last, on the final wires, hold by flavour again, which needs no wire; the clock keeps its wires, so its trim is

@@ -64,6 +64,31 @@ proc report_port_registers {report} {
   puts $handle $line
   close $handle
 }
+# the clock tree's cells, drivers and sinks, keep their places while repair's buffers are legalised round them, so
+# that the tree balanced above keeps its wires
+proc clock_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+proc legalise_round_clock {} {
+  set locked [clock_cells]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 set report $out/groute_timing.txt
 file delete $report
 
@@ -140,9 +165,12 @@ global_route -end_incremental
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design
+# a slew margin, since detailed routing lays the middle of the south strip 1.3 to 2 times the net's span: the fifth
+# top's routed database had 155 pins over 320 ps at SS, up to 413 ps, on nets that repair had left under the limit
+# on global-route parasitics, and the ECO's 124 slew buffers for them came out as the 90 worst pins at sign-off
+repair_design -slew_margin 25 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+legalise_round_clock
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
@@ -150,7 +178,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 report_hold_classes $report
 global_route -start_incremental
-detailed_placement
+legalise_round_clock
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 check_placement -verbose
 check_top_chains $out/scan_order.txt

@@ -31,9 +31,9 @@ vmm-route: vmm-groute
 	  env OUT=build/vmm $(OPENROAD) flow/vmm/droute.tcl
 	@cat build/vmm/route_timing.txt
 	@$(STAGE) vmm eco "build/vmm/routed.odb build/vmm/routed.spef build/vmm/scan_order.txt $(VMM_LAYOUT) flow/vmm/clocks.tcl \
-	  flow/vmm/holds.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/eco.tcl" \
+	  flow/vmm/holds.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/eco.tcl flow/vmm/eco_route.tcl flow/vmm/eco.sh" \
 	  "build/vmm/final.odb build/vmm/final.def build/vmm/final.spef build/vmm/eco_timing.txt" \
-	  env OUT=build/vmm $(OPENROAD) flow/vmm/eco.tcl
+	  env OUT=build/vmm flow/vmm/eco.sh
 	@$(STAGE) vmm gds "build/vmm/final.def build/lane/final.gds build/lane/vmm_lane.lef flow/vmm/gds.sh" build/vmm/final.gds \
 	  env DESIGN=vmm DEF=build/vmm/final.def GDS=build/vmm/final.gds flow/vmm/gds.sh
 	@cat build/vmm/eco_timing.txt
