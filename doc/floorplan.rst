@@ -460,11 +460,11 @@ Routing
 
 Signals route on M2 to M7 and the clock on M4 to M7. The global router keeps only the clock's inner nets to that range, and leaf nets, which reach registers, route on M2 and M3 like signals. The tree's default rules come off before global routing, and every layer takes an adjustment of 0.10 rather than the platform's 0.25, because the wires across the middle of the south strip overflowed by 444 at 0.15 (runs/vmm_routing_congestion.rst). Global routing then has no overflow.
 
-With global-route parasitics the flip-flops arrived about 90 ps later than the tree stage had estimated, and up to 100 ps apart, because the estimate took every clock wire as M5 (runs/vmm_clock_rebalance.rst). The clock is therefore balanced again after global routing. Tree buffers far from their loads are moved towards them again on these parasitics, and leaf nets whose farthest sink sees more than 45 ps of slew at SS are split, aiming under the typical corner's clock-pin limit of 60 ps. Then, in up to six rounds with incremental global routing between them, every domain and leaf group gives back the delay cells that make it late and early groups get more, towards 575 ps. The chains are reordered along the tree, and timing is repaired on the same parasitics, with the scan enable free. A sixth top was laid out with three more steps: a 25% slew margin in this repair, the tree's cells locked while repair's buffers are legalised, and crowded tree buffers in the core's bottom band moved towards their own loads as the tree is built (runs/vmm_sixth_route.rst). Its detailed route ended at 61 violations and its ECO's route stalled, so the flow keeps the fifth top's steps until those are settled. On the third top this added 2,102 hold buffers where the second top had 9,320 (runs/vmm_third_route.rst). The third top also put repeaters from repair_clock_nets on clock nets over 80 um at this point. Those BUFx6f cells, on the nets that feed split leaf drivers far from the tree, made their groups later, up to 665 ps, and left 128 clock pins over 60 ps at SS, so the step was taken out again. The stage's report ends with the clock pins over 60 ps and the port registers' arrival against the 565 to 595 ps window at SS, so that both are judged before detailed routing. With the moves and the raised branches, global routing gave setup +8.9 ps, hold -0.6 ps, the latest flip-flop at 593.7 ps, 21 of 1,060 port registers outside the window and 57 clock pins over 60 ps, against 622.0 ps and 148 pins before, with 1,488 hold buffers (runs/vmm_fourth_route.rst).
+With global-route parasitics the flip-flops arrived about 90 ps later than the tree stage had estimated, and up to 100 ps apart, because the estimate took every clock wire as M5 (runs/vmm_clock_rebalance.rst). The clock is therefore balanced again after global routing. Tree buffers far from their loads are moved towards them again on these parasitics, and leaf nets whose farthest sink sees more than 45 ps of slew at SS are split, aiming under the typical corner's clock-pin limit of 60 ps. Then, in up to six rounds with incremental global routing between them, every domain and leaf group gives back the delay cells that make it late and early groups get more, towards 575 ps. The chains are reordered along the tree, and timing is repaired on the same parasitics, with the scan enable free. Since the sixth top, three more steps serve the slew and drop limits: repair here keeps a 25% slew margin, since detailed routing lays the middle of the south strip 1.3 to 2 times a net's span; the tree's cells stay locked while repair's buffers are legalised, so that the balanced tree keeps its places; and a tree buffer in the core's bottom 10 um with three or more others within 3 um goes 60% of the way towards its own loads as the tree is built, since eight such buffers stacked between SRAMs 3 and 4 gave the fifth top's worst ground drop (runs/vmm_sixth_route.rst). On the third top this added 2,102 hold buffers where the second top had 9,320 (runs/vmm_third_route.rst). The third top also put repeaters from repair_clock_nets on clock nets over 80 um at this point. Those BUFx6f cells, on the nets that feed split leaf drivers far from the tree, made their groups later, up to 665 ps, and left 128 clock pins over 60 ps at SS, so the step was taken out again. The stage's report ends with the clock pins over 60 ps and the port registers' arrival against the 565 to 595 ps window at SS, so that both are judged before detailed routing. With the moves and the raised branches, global routing gave setup +8.9 ps, hold -0.6 ps, the latest flip-flop at 593.7 ps, 21 of 1,060 port registers outside the window and 57 clock pins over 60 ps, against 622.0 ps and 148 pins before, with 1,488 hold buffers (runs/vmm_fourth_route.rst).
 
 Fill goes in before detailed routing, which runs on eight threads and stops after ten rounds. The first routed top kept 92 violations at the north-east corner of SRAM 3, and with extracted parasitics its setup slack is -47.8 ps at SS and its hold slack -60.0 ps at FF, with the flip-flops' clock at 543.5 to 681.6 ps at SS (runs/vmm_first_signoff.rst). The clock comes out about 90 ps later than at placement parasitics, because its padding and leaf nets route on M2 to M4 through the middle of the south strip rather than on M5 as estimated.
 
-The ECO stage works on the routed database with its extracted parasitics. It first trims the clock by flavour (flow/vmm/trim.tcl): a clock buffer that serves only flip-flops takes a slower or faster threshold voltage, which moves its registers by a few ps at SS without moving a cell or a wire, since the three flavours share one layout. The search brings the port registers towards their windows at SS and FF and keeps every other flip-flop at 592 ps or less; the two windows pull against each other, since a step of flavour moves FF by about a third of SS. Then cells with 25 ps of setup slack take a slower flavour where hold misses. Only then does it remove the fill and run repair_design (10% margins on slew and capacitance) and setup and hold repair with the scan enable free, place the new and resized cells, and route the changed nets again incrementally. For more than 600 nets, or with any violation left, it lays every signal wire but the clock's again from the global route's guides. Extraction runs on a copy of the database in a child process (flow/vmm/extract.tcl), since extract_parasitics drops the detailed router's patches from the database that it reads, and the fifth top's ECO, which extracted in its own session and wrote the database after, lost 18,633 Min_Area patches on M2 and failed the sign-off's routing, DRC and LVS. After extraction it repairs again while setup or hold misses, by sizing for setup and with hold buffers, in up to two rounds that route only what they change, since the router can lay a changed net far round the middle cluster (runs/vmm_fifth_route.rst). Hold is then mended by flavour once more, and the result is the final database. The clock keeps its wires throughout: on the second routed top a clock balance in the ECO changed about 300 cells, and the incremental route of 1,135 nets stalled at 889 violations in the middle cluster (runs/vmm_second_signoff.rst); on the fourth, 305 hold and 57 slew buffers, 722 nets, stalled at 2,597 (runs/vmm_fourth_route.rst).
+The ECO stage works on the routed database with its extracted parasitics. It first trims the clock by flavour (flow/vmm/trim.tcl): a clock buffer that serves only flip-flops takes a slower or faster threshold voltage, which moves its registers by a few ps at SS without moving a cell or a wire, since the three flavours share one layout. The search brings the port registers towards their windows at SS and FF and keeps every other flip-flop at 592 ps or less; the two windows pull against each other, since a step of flavour moves FF by about a third of SS. Then cells with 25 ps of setup slack take a slower flavour where hold misses. Only then does it remove the fill and run repair_design (10% margins on slew and capacitance) and setup and hold repair with the scan enable free, place the new and resized cells, and route the changed nets again incrementally. For more than 600 nets, or with any violation left, it lays every signal wire but the clock's again from the global route's guides. Each detailed route of the ECO runs in a new process (flow/vmm/eco.sh drives the phases of flow/vmm/eco.tcl and the routes of flow/vmm/eco_route.tcl), since the router keeps its state between calls in one session: on the sixth top a route stopped by DRT-1231 (a pin of an unchanged flip-flop with no access point inside the worker that routed its net again) left its markers and half-done round, and the next call in that session began from them and stalled at 2,798 violations. A cell so named is now listed, and the next process routes the unrouted database afresh without the wires of that cell's nets. Extraction runs on a copy of the database in a child process (flow/vmm/extract.tcl), since extract_parasitics drops the detailed router's patches from the database that it reads, and the fifth top's ECO, which extracted in its own session and wrote the database after, lost 18,633 Min_Area patches on M2 and failed the sign-off's routing, DRC and LVS. After extraction it repairs again while setup or hold misses, by sizing for setup and with hold buffers, in up to two rounds that route only what they change, since the router can lay a changed net far round the middle cluster (runs/vmm_fifth_route.rst). Hold is then mended by flavour once more, and the result is the final database. The clock keeps its wires throughout: on the second routed top a clock balance in the ECO changed about 300 cells, and the incremental route of 1,135 nets stalled at 889 violations in the middle cluster (runs/vmm_second_signoff.rst); on the fourth, 305 hold and 57 slew buffers, 722 nets, stalled at 2,597 (runs/vmm_fourth_route.rst).
 
 Power grid
 ~~~~~~~~~~
