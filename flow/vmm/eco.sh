@@ -24,21 +24,24 @@ next_iterations() {
   sed -n 's/.*iterations \([0-9]*\).*/\1/p' "$OUT/eco_next.txt"
 }
 
-rc=0
-env ECO_PHASE=repair "${openroad[@]}" flow/vmm/eco.tcl || rc=$?
-if [[ $rc != 4 ]]; then
-  echo "eco: the repair phase ended with status $rc, not with a database to route" >&2
-  exit 1
-fi
-for pass in 1 2 3 4 5; do
+# ECO_FROM=finish takes up a stopped ECO at its finish phase, from the last routed database and eco_next.txt
+if [[ ${ECO_FROM:-repair} == repair ]]; then
+  rc=0
+  env ECO_PHASE=repair "${openroad[@]}" flow/vmm/eco.tcl || rc=$?
+  if [[ $rc != 4 ]]; then
+    echo "eco: the repair phase ended with status $rc, not with a database to route" >&2
+    exit 1
+  fi
   route "$(next_iterations)"
+fi
+for pass in 1 2 3 4 5 6 7; do
   rc=0
   env ECO_PHASE=finish "${openroad[@]}" flow/vmm/eco.tcl || rc=$?
   case $rc in
     0)
-      rm -f "$OUT/eco_unrouted.odb" "$OUT/eco_routed.odb"
+      rm -f "$OUT/eco_to_route.odb" "$OUT/eco_routed.odb"
       exit 0 ;;
-    4) ;;
+    4) route "$(next_iterations)" ;;
     *) echo "eco: the finish phase failed with status $rc" >&2; exit "$rc" ;;
   esac
 done

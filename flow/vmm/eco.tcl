@@ -1,9 +1,10 @@
 # Post-route ECO of the top, in phases of their own processes, driven by flow/vmm/eco.sh:
 #   ECO_PHASE=repair  reads the routed database, trims the clock and hold by flavour, repairs on the extracted
-#                     parasitics, places and globally routes the changes, and writes build/vmm/eco_unrouted.odb
+#                     parasitics, places and globally routes the changes, and writes build/vmm/eco_to_route.odb
 #   (flow/vmm/eco_route.tcl routes that database in a new process and writes build/vmm/eco_routed.odb)
-#   ECO_PHASE=finish  reads the routed result, extracts it, and either writes the final database or lays a repair
-#                     round (or every signal wire, when the incremental route left violations) for the next route
+#   ECO_PHASE=finish  reads the routed result and, if violations are left, hands it to the router once more (and
+#                     after that, on the first route, every signal wire); otherwise it extracts, and either writes
+#                     the final database or lays a repair round for the next route
 # A phase that wants another route writes build/vmm/eco_next.txt and exits with status 4. Each detailed route
 # runs in a new process, since the router keeps its state between calls in one session: on the sixth top, a
 # route that had stopped with DRT-1231 left its markers and its half-done round behind, and the next call in the
@@ -23,7 +24,7 @@ set report $out/eco_timing.txt
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair"}]
 if {$phase eq "repair"} {
   file delete $report
-  foreach name {eco_unrouted.odb eco_routed.odb eco_next.txt eco_route_result.txt eco_noaccess.txt} {
+  foreach name {eco_to_route.odb eco_routed.odb eco_next.txt eco_route_result.txt eco_noaccess.txt} {
     file delete $out/$name
   }
   read_db $out/routed.odb
@@ -110,7 +111,7 @@ proc hand_to_router {kind iterations round nets} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  write_db $out/eco_unrouted.odb
+  write_db $out/eco_to_route.odb
   file delete $out/eco_noaccess.txt
   set handle [open $out/eco_next.txt w]
   puts $handle [list kind $kind iterations $iterations round $round nets $nets]
@@ -248,23 +249,41 @@ set handle [open $out/eco_route_result.txt]
 set violations [string trim [read $handle]]
 close $handle
 set round [dict get $routed round]
-switch [dict get $routed kind] {
+set kind [dict get $routed kind]
+switch $kind {
   incremental {
     report_line "eco: $violations violations after the incremental route"
-    if {$violations != 0} {
-      remove_fillers
-      global_route -start_incremental
-      clear_signal_wires
-      hand_to_router full 10 0 [dict get $routed nets]
-    }
-    report_line "eco: $violations violations"
   }
   full {
-    report_line "eco: $violations violations"
+    report_line "eco: $violations violations after laying every signal wire again"
   }
   round {
     report_line "eco: repair round $round, [dict get $routed nets] nets routed again, $violations violations"
   }
+  continue {
+    report_line "eco: $violations violations after routing the routed database once more"
+  }
+}
+# a few violations left: the routed database is routed once more in a new process, which starts from its wires
+# and the violations' markers; the sixth top's incremental route ended at 1 violation, and laying all 27,856
+# signal wires again for it would have cost a whole detailed route
+if {$violations != 0 && $kind in {incremental round}} {
+  write_db $out/eco_to_route.odb
+  file delete $out/eco_noaccess.txt
+  set handle [open $out/eco_next.txt w]
+  puts $handle [list kind continue iterations 12 round $round nets [dict get $routed nets]]
+  close $handle
+  exit 4
+}
+# still violations after that, on the first route: every signal wire is laid again
+if {$violations != 0 && $round == 0 && $kind eq "continue"} {
+  remove_fillers
+  global_route -start_incremental
+  clear_signal_wires
+  hand_to_router full 10 0 [dict get $routed nets]
+}
+if {$round == 0} {
+  report_line "eco: $violations violations"
 }
 check_top_chains $out/scan_order.txt
 extract_copy

@@ -1,15 +1,15 @@
 # Detailed route of the ECO's database, in a process of its own (see flow/vmm/eco.tcl): reads
-# build/vmm/eco_unrouted.odb, routes it for ITERATIONS rounds, and writes build/vmm/eco_routed.odb with the
+# build/vmm/eco_to_route.odb, routes it for ITERATIONS rounds, and writes build/vmm/eco_routed.odb with the
 # violation count in build/vmm/eco_route_result.txt.
 # The router stops with DRT-1231 where a pin of an unchanged cell has no access point inside the worker that routes
 # its net again. The cells named so are listed in build/vmm/eco_noaccess.txt, and the process ends with status 3;
-# the next process reads the unrouted database afresh and routes it without the wires of those cells' nets, since
+# the next process reads the database to route afresh and routes it without the wires of those cells' nets, since
 # a second call in the session that stopped begins from the stopped route's state.
 source flow/common/platform.tcl
 set out $::env(OUT)
 set iterations $::env(ITERATIONS)
 set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$out/eco.log"}]
-read_db $out/eco_unrouted.odb
+read_db $out/eco_to_route.odb
 set block [ord::get_db_block]
 
 set listed {}
