@@ -261,22 +261,45 @@ switch $kind {
     report_line "eco: repair round $round, [dict get $routed nets] nets routed again, $violations violations"
   }
   continue {
-    report_line "eco: $violations violations after routing the routed database once more"
+    report_line "eco: $violations violations after routing the routed database again"
   }
 }
-# a few violations left: the routed database is routed once more in a new process, which starts from its wires
-# and the violations' markers; the sixth top's incremental route ended at 1 violation, and laying all 27,856
-# signal wires again for it would have cost a whole detailed route
-if {$violations != 0 && $kind in {incremental round}} {
+# violations left: the nets that the violations' markers name lose their wires, and the database goes to the
+# router again in a new process, twice at most. On the sixth top the incremental route ended at 1 violation (M2
+# spacing between a net and SRAM 3), which twelve more rounds on the same wires kept; laying all 27,856 signal wires
+# again for it would have cost a whole detailed route, and from the same guides the route stage had ended at 61
+set tries [expr {[dict exists $routed tries] ? [dict get $routed tries] : 0}]
+if {$violations != 0 && $kind ne "full" && $tries < 2} {
+  set handle [open $out/eco_drc.rpt]
+  set text [read $handle]
+  close $handle
+  set cleared [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match "*srcs:*" $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: a violation names net $name, which is not in the database"
+      }
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set cleared [$net getName] 1
+    }
+  }
+  report_line "eco: the wires of [dict size $cleared] nets named by the violations laid again: [join [dict keys $cleared] {, }]"
   write_db $out/eco_to_route.odb
   file delete $out/eco_noaccess.txt
   set handle [open $out/eco_next.txt w]
-  puts $handle [list kind continue iterations 12 round $round nets [dict get $routed nets]]
+  puts $handle [list kind continue iterations 12 round $round nets [dict get $routed nets] tries [expr {$tries + 1}]]
   close $handle
   exit 4
 }
-# still violations after that, on the first route: every signal wire is laid again
-if {$violations != 0 && $round == 0 && $kind eq "continue"} {
+# still many violations after that, on the first route: every signal wire is laid again, as for the fourth top's
+# stall at 2,597; a few are left for the sign-off's routing and DRC checks to judge
+if {$violations > 50 && $round == 0 && $kind eq "continue"} {
   remove_fillers
   global_route -start_incremental
   clear_signal_wires
