@@ -1,6 +1,21 @@
 Hand-off views
 ==============
 
+Release 1.1 build, sixth routed top
+-----------------------------------
+
+make signoff's hand-off step in the release 1.1 build (runs/release_1_1.rst), on the routed lane (lane-route 3d380505) and the sixth routed top after its ECO (vmm-route 3aded9a1, vmm-eco f2a6218e). It passed, and the manifest names commit 068b027::
+
+    collect: 46 files in build/handoff, commit 068b027
+    sdc check: build/handoff_work/sdc/vmm_func_SS.sdc reads cleanly, 1101 ports and the worst slacks agree within 0.001 ps
+    VDD drop 6.27 mV, 1.000% of 0.63 V, limit 1.5%: within
+    VSS drop 10.00 mV, 1.590% of 0.63 V, limit 1.5%: over
+    VDD drop 7.30 mV, 0.950% of 0.77 V, limit 1.5%: within
+    VSS drop 9.45 mV, 1.230% of 0.77 V, limit 1.5%: within
+    slices check: 681 registers where the flow's slice stage placed them
+
+The top's timing reports read setup +7.4 ps and hold +2.5 ps in func at SS, setup +238.7 ps and hold +2.1 ps in func at FF, and hold +21.6 ps (SS) and +3.4 ps (FF) in shift, with no violating endpoint. The hand-off's own drop at SS with the workload's activity stays over the top's 1.5% on VSS (1.590%, against 1.600% on the fifth top), while the sign-off's, at its own power corner, reads 1.38% and passes. The lane's reports and drops are unchanged (VDD 0.32% and VSS 0.23% at SS).
+
 Fifth routed top with its patches
 ---------------------------------
 

@@ -246,3 +246,23 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 61 router violations at SRAM 3's east edge
      - 640 slew and 1,803 hold buffers at global routing
      - vmm_sixth_route.rst
+   * - vmm-eco of the sixth top in processes of its own (experiment clone)
+     - 29c7a11
+     - ECO's incremental route at 1 violation, held through twelve more rounds on unchanged wires; stopped before laying every wire again
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 1 router violation (M2 spacing at SRAM 3)
+     - 38 slew and 30 hold buffers, 136 nets routed again
+     - vmm_sixth_route.rst
+   * - make signoff, release 1.1 build: vmm-groute 0ed54eb9, vmm-route 3aded9a1, vmm-eco f2a6218e
+     - bb57ef4 to 068b027
+     - sign-off of the sixth top
+     - +7.5 ps extracted
+     - 0
+     - +2.1 ps extracted; flat -1.4 ps at FF func
+     - 0
+     - 0 router violations after the ECO; sign-off routing, DRC and LVS pass
+     - 27,493 cells, 52.73%
+     - release_1_1.rst

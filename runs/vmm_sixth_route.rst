@@ -165,3 +165,20 @@ The final database is therefore the fifth top's, routed at commit ac06509 (vmm-r
      - 71
 
 Next: find why the ECO's route stalls once a scan flip-flop's nets are laid again (the scan-enable nets of the middle cluster), or give the router those pins' access without laying their nets again; then take the sixth top's database through the ECO and sign-off, where the slew margin and the spread stack should close electrical and the drop. The slow clock pins on nets inside the tree need a repeater that does not load the gate outputs above them.
+
+The ECO's route stall, found and mended
+---------------------------------------
+
+The ECO's log of the sixth top (read again at commit bb57ef4) showed where the stall came from. The router keeps its state between calls in one session: the second and third calls printed no "Reading design", and the third began its first round at 2,795 violations, the count at which the second had stopped with DRT-1231, so each call after a stop worked on the markers and the half-done round of the one before. The pins themselves were not the cause: pin access had found points on every pin (stdCellPinNoAp 0); DRT-1231 comes where a pin's points lie outside the box of the worker that routes its net again.
+
+From commit bb57ef4 the ECO runs in phases of their own processes (flow/vmm/eco.sh, flow/vmm/eco.tcl), and each detailed route in a new one (flow/vmm/eco_route.tcl). A route stopped by DRT-1231 lists the pin's cell, and the next process reads the database to route afresh and routes it without the wires of that cell's nets. From commit 068b027, violations left after a route have the nets that their markers name laid again, in a new process, twice at most, before every signal wire would be laid again (now only for more than 50).
+
+On the sixth top's routed database (vmm-route 3aded9a1, in an experiment clone, then the same in the release clone below, where the routed database came out the same):
+
+- the repair phase added 38 slew buffers for 53 slew violations (144 on the fifth top) and 30 hold buffers, and 136 nets were routed again;
+- the first two route processes stopped with DRT-1231 on the scan-enable pins of u_broadcast.rows[2].srams[2].limb[39]_reg and u_row_buffers.buffers[3].srams[3].digit[33]_reg; the third, without the wires of those two cells' ten nets, ran its twelve rounds to 1 violation (4232 558 395 162 121 81 81 24 22 22 20 20 1), where the same route in one session had stalled at 2,798;
+- that violation, M2 spacing between net _10225_ and SRAM 3 at (185.315, 40.104) um, stayed through twelve more rounds on unchanged wires (experiment clone, commit 29c7a11); with that one net's wires laid again (commit 068b027) the route ended at 0 (36 2 1 1 0);
+- extracted, setup at SS read +7.5 ps and hold at FF +2.1 ps, with hold at SS -10.6 ps into u_broadcast.rows[1].srams[3].limb[17]_reg/D, which the ECO's repair rounds take next.
+- the ECO's first repair round (sizing for setup, hold repair) changed the cells of 34 nets, which were routed again to 0 violations, and left setup +7.5 ps and hold +2.1 ps (how many hold buffers it added is not known, since the release build's ECO log was overwritten when the ECO was started again, runs/release_1_1.rst); hold by flavour then slowed one more cell, and the final database has setup +7.5 ps and hold +2.1 ps at its worst corners, with the latest flip-flop at 591.1 ps (vmm-eco f2a6218e, 8,043 s in the release 1.1 build).
+
+Its sign-off and own checks are in runs/release_1_1.rst: the drop passes (VSS 1.38%), pins over their slew limit fall from 90 to 25, and 5 register clock pins at TT and a flat hold at FF open by 1.45 ps and 1.4 ps.

@@ -4,58 +4,44 @@ Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vec
 
 The planned size is corrected from the first estimate: each lane synthesizes to 17,779 cells at a 52-bit digit, the widest that the requirements accept, so a lane is planned at about 18,000 cells rather than 26,000 and the block at about 162,000 synthesized cells rather than 224,000. No logic is added to fill the estimate and no function is cut. The cell ceilings are 36,000 a lane and 32,000 for the top's own cells, and the outlines are fixed at 45.846 by 91.692 um for the lane and 473.958 by 179.820 um for the top.
 
-Release 1.0 is commit 1bc68cb. From a clean clone of it, `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views in 3 h 25 min and ran the sign-off and the project's own checks (runs/release_1_0.rst). The design is not signed off: the lane gives SIGNOFF PASS, also with `signoff run --release`, but the top gives SIGNOFF FAIL, on a hold miss of 1.7 ps at SS on two SRAM read paths, with the drop (VSS 1.547% against 1.5%), the clock slew at two register pins at TT (68.5 ps against 60 ps) and 84 pins over their slew limit open. With `signoff run --release`, which fails every open item, the top gives SIGNOFF FAIL on the same four checks. Of the project's own checks the layout targets of both levels, the scan shifts of the tile and of all nine chains of the top, the four-state reset check and the hand-off pass. Flat timing misses hold by 1.7 ps at SS and 0.7 ps at FF, the latest flip-flop arrives at 601.8 ps against 595 ps, 784 of 1,060 port registers lie outside their window at SS, and 64 clock-tree pins are over 60 ps at SS. Detailed routing of the fourth top ended at zero violations by itself, but the post-route ECO's reroute left 2,597, which the sign-off's DRC, drawing 173 of 864 windows, did not meet. Every miss stands in signoff/pending with its figure and cause, and runs/vmm_fourth_route.rst gives the causes that were found. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+Release 1.1 is commit 068b027. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone with build/ empty, which began at commit bb57ef4 and was moved to 29c7a11 and then 068b027 before the top's ECO ran its finish phases; those commits change only the ECO's scripts, so every other stage ran on the inputs of 068b027 (runs/release_1_1.rst, which also says what was run again in that clone and why). It builds the sixth routed top: a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own (runs/vmm_sixth_route.rst).
 
-Since the release, the top has been laid out a fifth time at commit ac06509 (runs/vmm_fifth_route.rst): M7 straps over the SRAMs for the corner SRAM's drop, and a post-route ECO that trims the clock and mends hold by threshold-voltage flavour and routes its changes incrementally to zero router violations. At commit 61643e2 the ECO extracts a copy of its database in a child process, so that the final database keeps the router's patches, and on that database `signoff run --record` gives SIGNOFF OPEN with 26 checks passing, routing, DRC, LVS, slack and clocks among them (runs/vmm_sixth_route.rst). Two items stay open: 90 pins over their slew limit at SS, on nets that the ECO's slew buffers detoured up a channel and back, and the drop on VSS, 1.518% against 1.5%, under a stack of clock buffers on the core's bottom rows. Of the own checks, flat timing, the 595 ps and 350 ps insertion limits, the layout targets, the scan shift and the hand-off pass; the port register window (274 of 1,060 outside at SS, 197 at FF) and the clock-tree slew (71 pins over 60 ps at SS) fail. A sixth top, with a slew margin at global-route repair, a locked tree during that repair and the stack spread, was routed at commit 0e34811, but its ECO's route stalled and it has no final database; those steps are out of the current flow, which rebuilds the fifth top. The design is not signed off, and release 1.0 stays the release.
+The design is not signed off. The lane gives SIGNOFF PASS (27 checks), also with `signoff run --release`. The top gives SIGNOFF OPEN with `signoff run --record` (26 checks pass; open: clocks, electrical), after the drop's pending row came off; in make signoff itself, run before that, it gave SIGNOFF FAIL on that stale row and on the clock pins, which had no row yet. Routing, DRC (173 of 864 windows), LVS, slack and the static drop pass; the drop, open since the first top, now reads VSS 1.38% and VDD 0.92% against 1.5%. Open: 25 pins over their slew limit at SS (90 on the fifth top), on nets that the router laid about twice their span through the middle of the south strip, and 5 of 5,210 register clock pins over 60 ps at TT by up to 1.45 ps. Of the project's own checks, the layout targets, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; flat timing misses hold by 1.4 ps at FF on a scan input of lane 7, 221 of 1,060 port registers lie outside their window at SS and 63 at FF, and 111 clock-tree pins are over 60 ps at SS. Every miss stands in signoff/pending with its figure and cause. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
-<img src="runs/vmm_route.png" width="640" alt="fifth routed top level (routed at commit ac06509, final database of commit 61643e2): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
+<img src="runs/vmm_route.png" width="640" alt="sixth routed top level (release 1.1 build, commit 068b027): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
 ## Targets and measured results
 
-| target | limit | measured | run | commit |
-| --- | --- | --- | --- | --- |
-| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload run in signoff lane and vmm (whole) | 1bc68cb |
-| multiplier digit width | 26 to 52 bits | 52 | lane-synth | 1bc68cb |
-| lane cells (planned about 18,000, corrected from the first estimate of 26,000) | at most 36,000 | 17,779 | lane-synth, signoff lane (whole) | 1bc68cb |
-| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,081 in the final layout without fill and decap | vmm-synth, scripts/check_layout on vmm-eco 82906831 | 1bc68cb |
-| lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout on lane-route 3d380505 | 1bc68cb |
-| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.65% routed | vmm-floorplan 9578cbc3, scripts/check_layout on vmm-eco 82906831 | 1bc68cb |
-| channels between tiles | at most 12 um | 11.610 um | scripts/check_layout on vmm-eco 82906831 | 1bc68cb |
-| SLVT share per level | at most 35% | lane 32.6%, top 6.8% (both routed) | scripts/check_layout | 1bc68cb |
-| bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout on lane-route 3d380505, slices check of make handoff | 1bc68cb |
-| lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps alone, 209.2 ps at most in flat timing | scripts/sta_checks | 1bc68cb |
-| block insertion delay to any flop, SS | 595 ps | 601.8 ps extracted, flat (open; 622.0 ps at global routing on the flow before, 666.3 ps on the third top) | scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
-| port registers' clock arrival, SS and FF | 565 to 595 ps at SS | 522.8 to 577.9 ps, 784 of 1,060 outside at SS, 194 outside at FF (open; 20 outside at global routing) | scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
-| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 68.5 ps, 2 of 5,210 pins over at TT; own check: 64 tree pins over at SS, worst 113.7 ps (open) | signoff vmm (whole), scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
-| scan shift through all nine chains of the top | pass | pass, 2,000 s of simulation | make vmm-scan-shift on vmm-eco 82906831 | 1bc68cb |
-| lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) | 1bc68cb |
-| lane static IR drop | 0.5% | VDD 0.316%, VSS 0.239% | signoff lane (whole) | 1bc68cb |
-| lane DRC, LVS and routing | clean | SIGNOFF PASS, also with --release | signoff lane (whole and --release) | 1bc68cb |
-| top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +1.0 ps, hold -1.7 ps at SS on two SRAM read paths (open); flat across the tiles: hold -1.7 ps at SS and -0.7 ps at FF in func (open), shift passes | signoff vmm (whole), scripts/sta_checks on vmm-eco 82906831 | 1bc68cb |
-| top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 0 violations; 2,597 router violations after the ECO (open); sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute 85bd02e1, vmm-route 18b83980, vmm-eco 82906831, signoff vmm (whole) | 1bc68cb |
-| top slew, capacitance and fanout | within the Liberty and tile limits | 84 pins over at SS, worst 0.634 ns against 0.32 ns (open) | signoff vmm (whole) | 1bc68cb |
-| top static IR drop (bumps on a 50 um grid) | 1.5% | VDD within, VSS 1.547% at the SRAM of lane 0 (open) | signoff vmm (whole) | 1bc68cb |
-| top equivalence, RTL, crossings, structure, gate-level simulation, mutants | pass | PASS | signoff vmm (whole) | 1bc68cb |
+Every figure comes from the release 1.1 build (runs/release_1_1.rst) at commit 068b027, on the databases that make rebuilt there: vmm-groute 0ed54eb9, vmm-route 3aded9a1 and vmm-eco f2a6218e for the top, lane-route 3d380505 for the tile.
 
-### The fifth routed top with its patches (final database of commit 61643e2)
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload in signoff lane and vmm (whole) |
+| multiplier digit width | 26 to 52 bits | 52 | lane-synth |
+| lane cells (planned about 18,000, corrected from the first estimate of 26,000) | at most 36,000 | 17,779 | lane-synth |
+| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,493 in the final layout without fill and decap | vmm-synth, scripts/check_layout |
+| lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout (layout-lane) |
+| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.73% routed | vmm-floorplan, scripts/check_layout |
+| channels between tiles | at most 12 um | 11.610 um | scripts/check_layout |
+| SLVT share per level | at most 35% | lane 32.6%, top 6.9% (both routed) | scripts/check_layout |
+| bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout (layout-lane), slices check of make handoff |
+| lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps alone, 209.1 ps at most in flat timing | scripts/sta_checks |
+| block insertion delay to any flop, SS | 595 ps | 594.1 ps, flat | scripts/sta_checks |
+| port registers' clock arrival | 565 to 595 ps at SS, the tiles' window at FF | 550.3 to 588.4 ps, 221 of 1,060 outside at SS; 63 outside at FF (open) | scripts/sta_checks |
+| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 5 of 5,210 register pins over at TT, worst 61.45 ps (open); own check: 111 tree pins over at SS, 58 at TT, 50 at FF, worst 144.4 ps (open) | signoff vmm (whole), scripts/sta_checks |
+| scan shift through all nine chains of the top | pass | pass, 1,081 s of simulation | make vmm-scan-shift, run again in the build's clone |
+| lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) |
+| lane static IR drop | 0.5% | VDD 0.32%, VSS 0.24% | signoff lane (whole) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release | signoff lane (whole and --release) |
+| top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +7.4 ps, hold +2.1 ps; flat across the tiles: setup +7.5 ps and hold +2.3 ps at SS func, hold -1.4 ps at FF func on scan_in[7] into lane 7 (open), shift passes | signoff vmm (whole), scripts/sta_checks |
+| top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 61 violations at SRAM 3's east edge, 0 after the ECO; sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute, vmm-route, vmm-eco, signoff vmm (whole) |
+| top slew, capacitance and fanout | within the Liberty and tile limits | 25 pins over at SS, worst 0.479 ns against 0.32 ns, 8 at TT, 7 at FF (open); capacitance passes | signoff vmm (whole) |
+| top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 0.92%, VSS 1.38% at the SRAM of lane 0 | signoff vmm (whole) |
+| top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
+| top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks, electrical (make signoff's own run: SIGNOFF FAIL on the drop's stale pending row and the clock pins) | signoff vmm (whole, --record) |
 
-| target | limit | measured | run | commit |
-| --- | --- | --- | --- | --- |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: ir, electrical | signoff vmm (whole, --record) on vmm-eco e92a19a2 | 61643e2 |
-| top setup and hold, extracted | >= 0 | sign-off setup +16.2 ps, hold +2.8 ps; flat across the tiles setup +16.2 ps and hold +0.8 ps at SS func, hold +1.5 ps at FF func, shift passes | signoff vmm (whole, --record), scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
-| block insertion delay to any flop, SS | 595 ps | 592.9 ps | scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
-| lane insertion delay from its clock pin, SS | 350 ps | 209.1 ps in flat timing | scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
-| port registers' clock arrival | 565 to 595 ps at SS | 274 of 1,060 outside at SS (548.5 to 579.7 ps), 197 outside at FF (open) | scripts/sta_checks on vmm-eco e92a19a2 | 61643e2 |
-| clock slew at register clock pins, TT; every clock-tree pin | 60 ps | sign-off passes; own check: 71 tree pins over at SS, 29 at TT, 26 at FF, worst 137.1 ps (open) | signoff vmm (whole, --record), scripts/sta_checks | 61643e2 |
-| top static IR drop | 1.5% | VDD within, VSS 1.518% at a clock buffer between SRAMs 3 and 4 (open) | signoff vmm (whole, --record) | 61643e2 |
-| top slew, capacitance and fanout | within limits | 90 pins over at SS, worst 0.884 ns (open); capacitance passes | signoff vmm (whole, --record) | 61643e2 |
-| top routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing, DRC (173 of 864 windows) and LVS pass | vmm-eco e92a19a2, signoff vmm (whole, --record) | 61643e2 |
-| top power at the workload | reported | 114.83 mW | signoff vmm (whole, --record) | 61643e2 |
-| layout targets of the top | pass | 7 of 7: 27,412 cells, utilization 52.69%, channels 11.610 um, SLVT 7.0% | scripts/check_layout on vmm-eco e92a19a2 | 61643e2 |
-| scan shift through all nine chains; hand-off | pass | pass (1,215 s); make handoff passes | make signoff steps scan-step, handoff-step | 61643e2 |
-| lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff lane (whole) | ac06509 |
-
-Figures of the first table come from the release run (runs/release_1_0.rst), in which make signoff rebuilt every database from a clean clone of commit 1bc68cb, and are copied from its reports. A figure with no run has not been measured.
+Figures are copied from the reports of that build; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
 
 ## Layout of the repository
 
