@@ -38,7 +38,7 @@ scan-step and layout-vmm failed only because their makes were stopped (see above
 
 The top's ir check failed only on its pending row, which nothing failed under any more: the drop passed, at VDD 0.92% and VSS 1.38% (the SRAM of lane 0) against 1.5%. Its clocks check failed on 5 of 5,210 register clock pins over 60 ps at TT in both modes, worst 61.45 ps at lanes[3].u_sram.data_q[46]_reg/CLK, which had no pending row. Electrical stayed open under its row, on 25 pins over their slew limit at SS (worst _19791_/A1 0.479 ns against 0.32 ns), 8 at TT and 7 at FF, and a tile input, lanes[1].u_lane/bcast_limb[51], at 84.1 ps against the tile view's 80 ps. Slack, routing, DRC (173 of 864 windows, 1,472 s), LVS, equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants, power and the rest passed.
 
-`signoff run signoff/lane.toml --release` in a second clone of commit efbec3a, with build/ linked to this build, gave ``SIGNOFF PASS lane: 27 passed`` (537 s).
+`signoff run signoff/lane.toml --release` in a second clone of commit efbec3a, with build/ linked to this build, gave ``SIGNOFF PASS lane: 27 passed`` (537 s), and `signoff run signoff/lane.toml --record` there gave ``SIGNOFF PASS lane: 26 passed`` (the record check not applicable, 374 s), with the lane's figures in runs/signoff.csv unchanged (setup +3.7 ps, hold +8.0 ps, 6.52 mW).
 
 runs/vmm_route.png is the picture that flow/common/picture.tcl draws of this build's build/vmm/final.odb.
 
