@@ -130,4 +130,6 @@ The sixth top against the fifth
 
 The drop closed with the stack spread: VSS now peaks at the SRAM of lane 0 in the south-west corner (1.38%), and no longer under the bottom rows between SRAMs 3 and 4. With the slew margin at global-route repair the ECO found 53 slew violations where it had found 144. The 25 pins left over their slew limit lie on nets across the middle of the south strip (x 150 to 310 um, y 30 to 50 um), driven by the ECO's BUFx2 slew buffers or placement's BUFx3 to BUFx5 buffers, which the router laid 1.3 to 2.1 times their span (net13925 from load_slew13926: 107 um of span, 198 um of wire); the ECO repairs slew once, before its route, and its rounds on the extracted wires only size cells and add hold buffers. The five slow register clock pins lie on the leaf of the gated lanes[3].u_sram.data_clk, which read 62 to 63 ps at SS on the routed database already. The clock-tree pins over 60 ps are mostly the heads of delay chains, which the tree's balancing places at the domain that they delay, 100 to 200 um from the buffer that drives them; there are more of them than on the fifth top, and which of the sixth top's steps added them was not examined. The flat hold miss is a scan input of lane 7 in the functional mode, which the top's own timing through the tile's view reads 3.5 ps better.
 
+Two probes on the final database, in a session of their own with its SPEF at SS and FF (nothing written back): the leaf driver of lanes[3].u_sram.data_clk, a BUFx12 in LVT with seven flip-flops, took its worst leaf pin only from 64.8 to 62.9 ps at SS as SLVT, so the leaf is wire-bound and wants a second driver or a larger cell; and repair_design with 10% margins, after global_route -start_incremental, found 33 slew violations, inserted 10 buffers and left 18 on its own estimates, so another round of repair_design alone would not clear the 25 pins, whose wires detour round the crowded middle of the south strip.
+
 Next, on this database as an ECO stage: repair slew again on the extracted wires in the ECO's rounds, with a faster flavour or a larger driver for the leaf of lanes[3].u_sram.data_clk, and a hold margin at the tiles' scan inputs for the flat-to-view difference; then, in the tree, delay chains laid from their source towards their domain, so that no head sits at the far end of a long net.
