@@ -132,4 +132,4 @@ The drop closed with the stack spread: VSS now peaks at the SRAM of lane 0 in th
 
 Two probes on the final database, in a session of their own with its SPEF at SS and FF (nothing written back): the leaf driver of lanes[3].u_sram.data_clk, a BUFx12 in LVT with seven flip-flops, took its worst leaf pin only from 64.8 to 62.9 ps at SS as SLVT, so the leaf is wire-bound and wants a second driver or a larger cell; and repair_design with 10% margins, after global_route -start_incremental, found 33 slew violations, inserted 10 buffers and left 18 on its own estimates, so another round of repair_design alone would not clear the 25 pins, whose wires detour round the crowded middle of the south strip.
 
-Next, on this database as an ECO stage: repair slew again on the extracted wires in the ECO's rounds, with a faster flavour or a larger driver for the leaf of lanes[3].u_sram.data_clk, and a hold margin at the tiles' scan inputs for the flat-to-view difference; then, in the tree, delay chains laid from their source towards their domain, so that no head sits at the far end of a long net.
+Next: fewer cells and wires through the middle of the south strip (a density limit or padding there, as the routing finding asks), so that slew repair's estimates hold once routed; a second driver on the leaf of lanes[3].u_sram.data_clk; a hold margin at the tiles' scan inputs for the flat-to-view difference; and, in the tree, delay chains laid from their source towards their domain, so that no chain head sits at the far end of a long net.
