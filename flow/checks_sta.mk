@@ -1,5 +1,5 @@
 STA_CHECKS := scripts/sta_checks
-STA_CHECKS_INPUTS := TOP_NETLIST=$(or $(TOP_NETLIST),build/vmm/final.v) TOP_SPEF=$(or $(TOP_SPEF),build/vmm/final.spef) \
+STA_CHECKS_INPUTS := TOP_NETLIST=$(or $(TOP_NETLIST),build/vmm/final.v) TOP_SPEF=$(or $(TOP_SPEF),build/vmm/closed.spef) \
   LANE_NETLIST=$(or $(LANE_NETLIST),build/lane/final.v) LANE_SPEF=$(or $(LANE_SPEF),build/lane/final.spef) \
   OUT=$(or $(STA_CHECKS_OUT),build/sta_checks) JOBS=$(THREADS)
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/vmm/synth.v"
-odb = "build/vmm/final.odb"
+odb = "build/vmm/closed.odb"
 gds = "build/vmm/final.gds"
 
 [[mode]]

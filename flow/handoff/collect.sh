@@ -54,9 +54,13 @@ for level in lane vmm; do
 
   # the kit has one set of extraction rules, so the three corners share one extraction
   extraction=$build/route.stamp
-  [[ $level == vmm ]] && extraction=$build/eco.stamp
+  spef=$build/final.spef
+  if [[ $level == vmm ]]; then
+    extraction=$build/closure.stamp
+    spef=$build/closed.spef
+  fi
   for corner in SS TT FF; do
-    take "$build/final.spef" "$design/${design}_$corner.spef" "$level-route" "$extraction"
+    take "$spef" "$design/${design}_$corner.spef" "$level-route" "$extraction"
     for mode in func shift; do
       take "$work/sdc/${design}_${mode}_$corner.sdc" "$design/${design}_${mode}_$corner.sdc" handoff \
         "$work/sdc_${design}_${mode}_$corner.stamp"

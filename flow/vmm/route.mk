@@ -34,6 +34,12 @@ vmm-route: vmm-groute
 	  flow/vmm/holds.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/eco.tcl flow/vmm/eco_route.tcl flow/vmm/eco.sh" \
 	  "build/vmm/final.odb build/vmm/final.def build/vmm/final.spef build/vmm/eco_timing.txt" \
 	  env OUT=build/vmm flow/vmm/eco.sh
-	@$(STAGE) vmm gds "build/vmm/final.def build/lane/final.gds build/lane/vmm_lane.lef flow/vmm/gds.sh" build/vmm/final.gds \
-	  env DESIGN=vmm DEF=build/vmm/final.def GDS=build/vmm/final.gds flow/vmm/gds.sh
 	@cat build/vmm/eco_timing.txt
+	@$(STAGE) vmm closure "build/vmm/final.odb build/vmm/final.spef build/vmm/scan_order.txt $(VMM_LAYOUT) \
+	  build/lane/vmm_lane_typical.lib flow/vmm/clocks.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/closure.tcl \
+	  flow/vmm/eco_route.tcl flow/vmm/closure.sh" \
+	  "build/vmm/closed.odb build/vmm/closed.def build/vmm/closed.spef build/vmm/closure_timing.txt" \
+	  env OUT=build/vmm flow/vmm/closure.sh
+	@$(STAGE) vmm gds "build/vmm/closed.def build/lane/final.gds build/lane/vmm_lane.lef flow/vmm/gds.sh" build/vmm/final.gds \
+	  env DESIGN=vmm DEF=build/vmm/closed.def GDS=build/vmm/final.gds flow/vmm/gds.sh
+	@cat build/vmm/closure_timing.txt

@@ -82,4 +82,4 @@ Other targets, by level and stage:
     make vmm-synth vmm-floorplan vmm-place vmm-scan vmm-cts vmm-groute vmm-route vmm-netlist vmm-abstract
     make handoff handoff-views handoff-selftest vmm-bumps check-floorplan check-layout-lane check-layout-vmm sta-checks vmm-scan-shift
 
-Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/final.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. Its phases run in processes of their own (flow/vmm/eco.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The clock keeps its wires. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
+Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/closed.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) then reads final.odb with its extracted parasitics and repairs three classes on them: pins over their transition limit get a larger driver of their net (or a buffer where the driver is at its largest), a clock-tree buffer whose register sinks read within 3 ps of the clock-path limit moves to the point between its source and its loads where its longest wire is shortest, and a tile input under 10 ps of hold through the tile's view gets a hold buffer; it routes what changed, extracts again, repeats on the new wires at most twice, and writes closed.odb, closed.def and closed.spef. The ECO's and the closure's phases run in processes of their own (flow/vmm/eco.sh, flow/vmm/closure.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The clock keeps its wires. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
