@@ -418,7 +418,7 @@ flow/handoff/ir.tcl analyses each rail with OpenROAD's analyze_power_grid at SS 
    * - a cell inside a tile
      - 2% in all, the top's share and the tile's own
 
-The reports give the power by group, the worst drop and its share of the supply on each rail, and the ten worst cells. Figures of the project's sign-off, from the run records: the tile dropped 0.32% at 6.52 mW on the workload (runs/lane_route_signoff.rst), and the fourth routed top, in the release run, dropped 1.547% on VSS, over the top's 1.5%, at the SRAM of lane 0, while VDD passed (runs/release_1_0.rst). The hand-off's own drop reports, with the workload's activity at each corner, read VDD 1.20% and VSS 1.80% at SS, and VDD 1.16% and VSS 1.31% at FF. On the sixth routed top (release 1.1 build) the sign-off's drop reads VDD 0.92% and VSS 1.38%, within the top's 1.5%, and the hand-off's own reads VDD 1.00% and VSS 1.59% at SS and VDD 0.95% and VSS 1.23% at FF (runs/handoff.rst).
+The reports give the power by group, the worst drop and its share of the supply on each rail, and the ten worst cells. Figures of the project's sign-off, from the run records: the tile dropped 0.32% at 6.52 mW on the workload (runs/lane_route_signoff.rst), and the fourth routed top, in the release run, dropped 1.547% on VSS, over the top's 1.5%, at the SRAM of lane 0, while VDD passed (runs/release_1_0.rst). The hand-off's own drop reports, with the workload's activity at each corner, read VDD 1.20% and VSS 1.80% at SS, and VDD 1.16% and VSS 1.31% at FF. On the sixth routed top (release 1.1 build) and on the closed top after it the sign-off's drop reads VDD 0.92% and VSS 1.38%, within the top's 1.5%, and the hand-off's own reads VDD 1.00% and VSS 1.59% at SS and VDD 0.95% and VSS 1.23% at FF (runs/handoff.rst).
 
 Register placement
 ------------------
@@ -445,4 +445,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open on the top's final database, the sixth routed top of the release 1.1 build (runs/release_1_1.rst): pin slews (25 pins over their limit at SS), 5 register clock pins over 60 ps at TT, flat hold at FF on a scan input of lane 7 (-1.4 ps), port register arrival and the clock-tree slew. On that database routing, DRC, LVS, slack and the static drop pass at sign-off, and the insertion limits pass. The release 1.0 figures in this document come from the fourth top (runs/release_1_0.rst), and the views that make handoff builds from the current commit come from the sixth top's final database. The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top's final database, the closed top (vmm-closure bbd6b5b1, runs/vmm_closure.rst): port register arrival (214 of 1,060 outside the window at SS, 62 at FF) and the clock-tree slew (104 pins over 60 ps at SS, 53 at TT, 47 at FF). On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. The release 1.0 figures in this document come from the fourth top (runs/release_1_0.rst), and the views that make handoff builds from the current commit come from the closed top. The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.

@@ -1,6 +1,18 @@
 Hand-off views
 ==============
 
+Closed top
+----------
+
+make signoff's hand-off step in the closure clone (runs/vmm_closure.rst), on the routed lane (lane-route 3d380505) and the closed top (vmm-eco f2a6218e, vmm-closure bbd6b5b1). It passed, and the manifest names commit 6c42e99::
+
+    VDD drop 6.27 mV, 1.000% of 0.63 V, limit 1.5%: within
+    VSS drop 10.00 mV, 1.590% of 0.63 V, limit 1.5%: over
+    VDD drop 7.30 mV, 0.950% of 0.77 V, limit 1.5%: within
+    VSS drop 9.45 mV, 1.230% of 0.77 V, limit 1.5%: within
+
+The top's timing reports read setup +8.9 ps and hold +3.3 ps in func at SS, setup +238.4 ps and hold +1.5 ps in func at FF, and hold +21.5 ps (SS) and +3.3 ps (FF) in shift, with no violating endpoint. The hand-off's own drops are those of the sixth top to the shown digits: the closure added 27 cells to the top's count, resized 16 and moved one clock buffer, and laid no supply wire. Its drop at SS with the workload's activity stays over the top's 1.5% on VSS, while the sign-off's, at its own power corner, reads 1.376% and passes. The lane's reports are unchanged.
+
 Release 1.1 build, sixth routed top
 -----------------------------------
 

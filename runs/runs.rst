@@ -266,3 +266,23 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0 router violations after the ECO; sign-off routing, DRC and LVS pass
      - 27,493 cells, 52.73%
      - release_1_1.rst
+   * - vmm-closure, first version (closure clone; not kept)
+     - not committed
+     - repair on the ECO's extracted wires: larger drivers for eight rounds, a BUFx4 beside drivers at their largest
+     - not read
+     - not read
+     - not read
+     - 0
+     - 297 pins over their slew limit after its first route, 283 of them on the scan enable's tree; stopped there
+     - 60 resizes, 9 buffers, 69 nets routed again
+     - vmm_closure.rst
+   * - vmm-closure bbd6b5b1, make signoff at 6c42e99 (closure clone)
+     - 006f816
+     - sign-off of the closed top
+     - +8.9 ps extracted
+     - 0
+     - +1.5 ps extracted; flat +1.0 ps at FF func
+     - 0
+     - 0 router violations after each route; sign-off routing, DRC and LVS pass; 0 pins over their slew limit
+     - 27,520 cells, 52.74%
+     - vmm_closure.rst

@@ -19,17 +19,17 @@ vmm,bench_digit_bits,52
 vmm,bench_mm2048_cycles,647
 vmm,bench_workload_from_ns,84.2
 vmm,bench_workload_to_ns,6658.4
-vmm,cell_area_um2,4214.22
+vmm,cell_area_um2,4218.24
 vmm,core_area_um2,82421.5
 vmm,die_area_um2,85227.1
 vmm,excepted_endpoints,44
 vmm,exceptions,9
-vmm,hold_slack_ns,0.002071
+vmm,hold_slack_ns,0.001533
 vmm,max_delays_ns,11.111
 vmm,mm2048_cycles_at_52,647
 vmm,period_ns,1.111
-vmm,power_mw,114.678
-vmm,setup_slack_ns,0.007378
+vmm,power_mw,114.68
+vmm,setup_slack_ns,0.008879
 vmm,synth_cells,19195
 vmm,timed_endpoints,26246
-vmm,wire_length_um,631410
+vmm,wire_length_um,631899

@@ -6,42 +6,44 @@ The planned size is corrected from the first estimate: each lane synthesizes to 
 
 Release 1.1 is commit 068b027. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone with build/ empty, which began at commit bb57ef4 and was moved to 29c7a11 and then 068b027 before the top's ECO ran its finish phases; those commits change only the ECO's scripts, so every other stage ran on the inputs of 068b027 (runs/release_1_1.rst, which also says what was run again in that clone and why). It builds the sixth routed top: a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own (runs/vmm_sixth_route.rst).
 
-The design is not signed off. The lane gives SIGNOFF PASS (27 checks), also with `signoff run --release`. The top gives SIGNOFF OPEN with `signoff run --record` (26 checks pass; open: clocks, electrical), after the drop's pending row came off; in make signoff itself, run before that, it gave SIGNOFF FAIL on that stale row and on the clock pins, which had no row yet. Routing, DRC (173 of 864 windows), LVS, slack and the static drop pass; the drop, open since the first top, now reads VSS 1.38% and VDD 0.92% against 1.5%. Open: 25 pins over their slew limit at SS (90 on the fifth top), on nets that the router laid about twice their span through the middle of the south strip, and 5 of 5,210 register clock pins over 60 ps at TT by up to 1.45 ps. Of the project's own checks, the layout targets, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; flat timing misses hold by 1.4 ps at FF on a scan input of lane 7, 221 of 1,060 port registers lie outside their window at SS and 63 at FF, and 111 clock-tree pins are over 60 ps at SS. Every miss stands in signoff/pending with its figure and cause. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+After release 1.1, a closure stage on the extracted wires follows the top's ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. The closed top was built by make at commit 006f816 in a clone whose stages up to the ECO came from the release 1.1 build and were found up to date (vmm-closure bbd6b5b1); make signoff ran there at commit 6c42e99, and `signoff run --record` after it. It is not a release: no clean clone has rebuilt it yet.
 
-<img src="runs/vmm_route.png" width="640" alt="sixth routed top level (release 1.1 build, commit 068b027): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
+The design is not signed off. Both levels give SIGNOFF PASS: the lane with 27 checks (also with `signoff run --release` at release 1.1), the closed top with 28 (`signoff run --record`; routing, DRC on 173 of 864 windows, LVS, slack, clocks, electrical and the static drop pass). Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF), so make signoff fails its own-check step. Both misses stand in signoff/pending with their figures and causes; they need the clock tree built again. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+
+<img src="runs/vmm_route.png" width="640" alt="closed top level (vmm-closure bbd6b5b1, commit 006f816): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
 ## Targets and measured results
 
-Every figure comes from the release 1.1 build (runs/release_1_1.rst) at commit 068b027, on the databases that make rebuilt there: vmm-groute 0ed54eb9, vmm-route 3aded9a1 and vmm-eco f2a6218e for the top, lane-route 3d380505 for the tile.
+The lane's figures come from the release 1.1 build (runs/release_1_1.rst) at commit 068b027 (lane-route 3d380505), which make signoff of the closed top found unchanged (SIGNOFF PASS, 27 checks). The top's figures come from the closed top (runs/vmm_closure.rst): vmm-groute 0ed54eb9, vmm-route 3aded9a1 and vmm-eco f2a6218e from the release 1.1 build, and vmm-closure bbd6b5b1 at commit 006f816, with make signoff at commit 6c42e99 and `signoff run --record` after it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload in signoff lane and vmm (whole) |
 | multiplier digit width | 26 to 52 bits | 52 | lane-synth |
 | lane cells (planned about 18,000, corrected from the first estimate of 26,000) | at most 36,000 | 17,779 | lane-synth |
-| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,493 in the final layout without fill and decap | vmm-synth, scripts/check_layout |
+| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,520 in the closed layout without fill and decap | vmm-synth, scripts/check_layout |
 | lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout (layout-lane) |
-| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.73% routed | vmm-floorplan, scripts/check_layout |
+| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.74% closed | vmm-floorplan, scripts/check_layout |
 | channels between tiles | at most 12 um | 11.610 um | scripts/check_layout |
-| SLVT share per level | at most 35% | lane 32.6%, top 6.9% (both routed) | scripts/check_layout |
+| SLVT share per level | at most 35% | lane 32.6% routed, top 6.9% closed | scripts/check_layout |
 | bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout (layout-lane), slices check of make handoff |
 | lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps alone, 209.1 ps at most in flat timing | scripts/sta_checks |
 | block insertion delay to any flop, SS | 595 ps | 594.1 ps, flat | scripts/sta_checks |
-| port registers' clock arrival | 565 to 595 ps at SS, the tiles' window at FF | 550.3 to 588.4 ps, 221 of 1,060 outside at SS; 63 outside at FF (open) | scripts/sta_checks |
-| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 5 of 5,210 register pins over at TT, worst 61.45 ps (open); own check: 111 tree pins over at SS, 58 at TT, 50 at FF, worst 144.4 ps (open) | signoff vmm (whole), scripts/sta_checks |
-| scan shift through all nine chains of the top | pass | pass, 1,081 s of simulation | make vmm-scan-shift, run again in the build's clone |
+| port registers' clock arrival | 565 to 595 ps at SS, the tiles' window at FF | 550.3 to 587.2 ps, 214 of 1,060 outside at SS; 277.8 to 307.2 ps, 62 outside at FF (open) | scripts/sta_checks |
+| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 0 of 5,210 register pins over at TT, worst 56.96 ps; own check: 104 tree pins over at SS, 53 at TT, 47 at FF, worst 144.6 ps at a delay chain's head (open) | signoff vmm (whole), scripts/sta_checks |
+| scan shift through all nine chains of the top | pass | pass, step of 961 s | make vmm-scan-shift in make signoff |
 | lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) |
 | lane static IR drop | 0.5% | VDD 0.32%, VSS 0.24% | signoff lane (whole) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release | signoff lane (whole and --release) |
-| top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +7.4 ps, hold +2.1 ps; flat across the tiles: setup +7.5 ps and hold +2.3 ps at SS func, hold -1.4 ps at FF func on scan_in[7] into lane 7 (open), shift passes | signoff vmm (whole), scripts/sta_checks |
-| top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 61 violations at SRAM 3's east edge, 0 after the ECO; sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute, vmm-route, vmm-eco, signoff vmm (whole) |
-| top slew, capacitance and fanout | within the Liberty and tile limits | 25 pins over at SS, worst 0.479 ns against 0.32 ns, 8 at TT, 7 at FF (open); capacitance passes | signoff vmm (whole) |
+| top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +8.9 ps, hold +1.5 ps; flat across the tiles: setup +8.9 ps and hold +2.3 ps at SS func, hold +1.0 ps at FF func and +3.3 ps at FF shift | signoff vmm (whole), scripts/sta_checks |
+| top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 61 violations at SRAM 3's east edge, 0 after the ECO and after each of the closure's two routes; sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute, vmm-route, vmm-eco, vmm-closure, signoff vmm (whole) |
+| top slew, capacitance and fanout | within the Liberty and tile limits | 0 pins over at SS, TT and FF; worst at SS lanes[5].u_lane/bcast_limb[36], 74.7 ps against the tile view's 80 ps; capacitance passes | signoff vmm (whole) |
 | top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 0.92%, VSS 1.38% at the SRAM of lane 0 | signoff vmm (whole) |
 | top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks, electrical (make signoff's own run: SIGNOFF FAIL on the drop's stale pending row and the clock pins) | signoff vmm (whole, --record) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (make signoff's own run, begun while signoff/pending still held rows for clocks and electrical: SIGNOFF FAIL on those two rows, on levels and on its power figure, since the lane's run ended during the top's) | signoff vmm (whole, --record) |
 
-Figures are copied from the reports of that build; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
+Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
 
 ## Layout of the repository
 
@@ -82,4 +84,4 @@ Other targets, by level and stage:
     make vmm-synth vmm-floorplan vmm-place vmm-scan vmm-cts vmm-groute vmm-route vmm-netlist vmm-abstract
     make handoff handoff-views handoff-selftest vmm-bumps check-floorplan check-layout-lane check-layout-vmm sta-checks vmm-scan-shift
 
-Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/closed.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) then reads final.odb with its extracted parasitics and repairs three classes on them: pins over their transition limit get a larger driver of their net (or a buffer where the driver is at its largest), a clock-tree buffer whose register sinks read within 3 ps of the clock-path limit moves to the point between its source and its loads where its longest wire is shortest, and a tile input under 10 ps of hold through the tile's view gets a hold buffer; it routes what changed, extracts again, repeats on the new wires at most twice, and writes closed.odb, closed.def and closed.spef. The ECO's and the closure's phases run in processes of their own (flow/vmm/eco.sh, flow/vmm/closure.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The clock keeps its wires. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
+Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/closed.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) then reads final.odb with its extracted parasitics and repairs three classes on them: a net with a pin over 90% of its transition limit gets a larger driver where the driver's own output is slow and its inputs can take the larger cell, and otherwise a buffer half way to its slow loads; a clock-tree buffer whose register sinks read within 3 ps of the clock-path limit moves to the point between its source and its loads where its longest wire is shortest; and a tile input under 10 ps of hold through the tile's view gets a hold buffer. It routes what changed, extracts again, repeats once on the new wires if anything is left, and writes closed.odb, closed.def and closed.spef. The ECO's and the closure's phases run in processes of their own (flow/vmm/eco.sh, flow/vmm/closure.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The ECO keeps the clock's wires, and the closure lays again only those of the leaf drivers that it moves. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
