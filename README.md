@@ -2,15 +2,15 @@
 
 Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vector unit, in ASAP7 at 900 MHz. Eight hardened lane tiles, each with a 52x52 radix-4 Booth multiplier and a 116-bit carry-save accumulator, sit in a row under a top level that sequences the work, broadcasts one limb a cycle to all lanes and collects results. Eight 256x64 SRAMs along the south edge hold the operands of four 4096-bit contexts, so that a context can be saved and restored between instructions without its operands leaving the block.
 
+<img src="runs/vmm_route.png" width="640" alt="closed top level (vmm-closure bbd6b5b1, commit 006f816): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
+
 The planned size is corrected from the first estimate: each lane synthesizes to 17,779 cells at a 52-bit digit, the widest that the requirements accept, so a lane is planned at about 18,000 cells rather than 26,000 and the block at about 162,000 synthesized cells rather than 224,000. No logic is added to fill the estimate and no function is cut. The cell ceilings are 36,000 a lane and 32,000 for the top's own cells, and the outlines are fixed at 45.846 by 91.692 um for the lane and 473.958 by 179.820 um for the top.
 
 Release 1.1 is commit 068b027. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone with build/ empty, which began at commit bb57ef4 and was moved to 29c7a11 and then 068b027 before the top's ECO ran its finish phases; those commits change only the ECO's scripts, so every other stage ran on the inputs of 068b027 (runs/release_1_1.rst, which also says what was run again in that clone and why). It builds the sixth routed top: a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own (runs/vmm_sixth_route.rst).
 
-After release 1.1, a closure stage on the extracted wires follows the top's ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. The closed top was built by make at commit 006f816 in a clone whose stages up to the ECO came from the release 1.1 build and were found up to date (vmm-closure bbd6b5b1); make signoff ran there at commit 6c42e99, and `signoff run --record` after it. It is not a release: no clean clone has rebuilt it yet.
+After release 1.1, a closure stage on the extracted wires follows the top's ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. The closed top was built by make at commit 006f816 in a clone whose stages up to the ECO came from the release 1.1 build and were found up to date (vmm-closure bbd6b5b1); make signoff ran there at commit 6c42e99, `signoff run --record` after it, and `signoff run --release` at commit 40299e0. It is not a release: no clean clone has rebuilt it yet.
 
-The design is not signed off. Both levels give SIGNOFF PASS: the lane with 27 checks (also with `signoff run --release` at release 1.1), the closed top with 28 (`signoff run --record`; routing, DRC on 173 of 864 windows, LVS, slack, clocks, electrical and the static drop pass). Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF), so make signoff fails its own-check step. Both misses stand in signoff/pending with their figures and causes; they need the clock tree built again. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
-
-<img src="runs/vmm_route.png" width="640" alt="closed top level (vmm-closure bbd6b5b1, commit 006f816): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
+The design is not signed off. Both levels give SIGNOFF PASS: the lane with 27 checks (also with `signoff run --release` at release 1.1), the closed top with 28 (`signoff run --record`; routing, DRC on 173 of 864 windows, LVS, slack, clocks, electrical and the static drop pass) and with 29 under `signoff run --release`, which compares the recorded figures too. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF), so make signoff fails its own-check step. Both misses stand in signoff/pending with their figures and causes; they need the clock tree built again. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
@@ -41,7 +41,7 @@ The lane's figures come from the release 1.1 build (runs/release_1_1.rst) at com
 | top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 0.92%, VSS 1.38% at the SRAM of lane 0 | signoff vmm (whole) |
 | top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (make signoff's own run, begun while signoff/pending still held rows for clocks and electrical: SIGNOFF FAIL on those two rows, on levels and on its power figure, since the lane's run ended during the top's) | signoff vmm (whole, --record) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 29 with --release (make signoff's own run, begun while signoff/pending still held rows for clocks and electrical: SIGNOFF FAIL on those two rows, on levels and on its power figure, since the lane's run ended during the top's) | signoff vmm (whole, --record, --release) |
 
 Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
 
