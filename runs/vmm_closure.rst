@@ -63,4 +63,30 @@ make signoff in that clone at commit 6c42e99 ran every step on the closed top; t
 What stays open
 ---------------
 
+One change at the tree was tried for the second, in a clone from the scan stage of the same build and judged at global route: each delay chain's cells at even steps from the source's driver to the clock pin that they delay, in place of all of them at the pin. It was not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route, after repair
+     - chains at the clock pin (release 1.1 build, vmm-groute 0ed54eb9)
+     - chains spread from the source
+   * - clock-tree pins over 60 ps at SS or FF
+     - 98, worst 136.2 ps at clkdelay_35/A
+     - 103, worst 173.0 ps at clkbuf_3_2__f_lanes[3].u_sram.data_clk/A
+   * - latest flop at SS, flop skew at SS
+     - 593.5 ps, 48.0 ps
+     - 608.8 ps, 70.7 ps
+   * - port registers outside 565 to 595 ps at SS
+     - 50
+     - 67
+   * - hold buffers, setup at SS, hold at FF
+     - 1,803, +10.4 ps, -7.8 ps
+     - 1,679, +3.6 ps, +2.8 ps
+   * - overflow
+     - 0
+     - 0
+
+The heads of the old chains left the list, but each chain's BUFx2 cells now drove a share of the way, and the chains' last cells drove the gated SRAM and row-buffer trees from further off; the tree's balance, which counts 23 ps a delay cell, no longer held.
+
 The port register window and the tree's slew at SS are untouched by this stage: the first needs the two corners' windows met by the tree itself (runs/vmm_fifth_route.rst), and the second the heads of the delay chains laid near their drivers, both at the clock tree stage. The closure stage's hold repair trusts repair_timing, which does not read the extracted wires.
