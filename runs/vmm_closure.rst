@@ -5,16 +5,16 @@ The sixth top's ECO (release 1.1 build, runs/release_1_1.rst) left the sign-off'
 
 - Slew: 25 pins over their limit at SS. Most sat behind BUFx2 buffers that the ECO's repair_design had laid on nets of 80 to 155 um (wire13907, load_slew13926 and their kind), whose own outputs already read 210 to 290 ps, so the driver was too small for the routed wire. One net (place9819, a BUFx5 driving three limb registers 133 um away) read 105 ps at its driver and 380 ps at its loads: there the wire itself was slow. The tile input lanes[1].u_lane/bcast_limb[51] read 84.1 ps against the view's 80 ps behind a BUFx2 88 um away.
 - Clocks: the five register pins over 60 ps at TT hung on one leaf of lane 3's SRAM data clock, whose driver stood at (203.3, 11.9) um, 20 um south and 22 um east of its seven sinks and 19 um from its own source; its output read 12.7 ps and its sinks 59.4 to 61.4 ps at TT.
-- Flat hold: the path from scan_in[7] through wire2389 into lane 7's first scan flip-flop read -1.4 ps flat, +4.6 ps in the sign-off's timing through the tile's view (one corner loaded) and +6.9 ps in the flow's own session through the view (three corners loaded). No other tile input read under 12 ps there.
+- Flat hold: the path from scan_in[7] through wire2389 into lane 7's first scan flip-flop read -1.4 ps flat, +4.6 ps in the sign-off's timing through the tile's view (one corner loaded) and +6.9 ps in the flow's own sessions through the view (two and three corners loaded). No other tile input read under 12 ps there.
 
 The closure stage (flow/vmm/closure.tcl, commit 006f816, vmm-closure bbd6b5b1) repairs these on the extracted wires, after the ECO and before the GDS; doc/floorplan.rst describes it. It ran at eight threads in a clone whose stages up to the ECO were copied from the release 1.1 build, and make found every one of those stages up to date with their stamps (vmm-groute 0ed54eb9, vmm-route 3aded9a1, vmm-eco f2a6218e, lane-route 3d380505).
 
 Attempts
 --------
 
-The first version gave every violating net's driver the next larger cell, for eight rounds, and put a BUFx4 beside any driver that was already at its largest. It resized 60 times, added 9 buffers and routed 69 nets again with no violation, but after extraction 297 pins were over their limit: 283 scan-enable pins of row-buffer and SRAM registers at up to 410 ps, behind scan-enable buffers whose inputs now read up to 398 ps (load_slew11364/A), where a BUFx4 had gone in beside a much larger driver of that tree, and the limb registers at 368 ps, since a larger driver does not speed a slow wire. The run was stopped after that extraction.
+The first version gave every violating net's driver the next larger cell, for eight rounds, and put a BUFx4 beside any driver that was already at its largest. It resized 60 times, added 9 buffers and routed 69 nets again with no violation, but after extraction 297 pins were over their limit: 283 scan-enable pins of row-buffer and SRAM registers at up to 410 ps, behind scan-enable buffers whose inputs now read up to 398 ps (load_slew11364/A), and the limb registers at 368 ps, since a larger driver does not speed a slow wire. One of the new BUFx4 buffers read 353 ps at its own output, which points at a BUFx4 put in beside a much larger driver of the scan enable's tree; those nets were not traced further. The run was stopped after that extraction.
 
-The second version tells the two cases apart. A driver whose own output reads over 60% of the target (288 ps, 90% of the limit) takes the next larger cell, kept only if its own inputs stay within the target; otherwise, or at its largest, a BUFx6f half way from the driver to the slow loads takes those loads. Its first round resized 16 drivers, added 23 buffers, moved the leaf driver of lane 3's SRAM data clock 33 um towards its sinks (longest wire 48.4 to 15.4 um) and put a hold buffer ahead of lanes[7].u_lane/scan_in; 73 nets were routed again with no violation. Extracted, no pin was over its limit; hold read -1.0 ps at FF into lanes[3].u_sram.data_q[22]_reg/SI, on a register of the moved leaf. The second round added two slew buffers and routed 6 nets again with no violation. Its repair_timing -hold found nothing to do, since it estimates the wires itself and read the worst hold at +2.1 ps, where the extracted wires gave -1.0 ps; after that round's route the extracted hold read +1.9 ps. A hold repair that reads the extracted wires (a hold buffer ahead of each endpoint under 2 ps where setup leaves 40 ps) was tried on the first round's database without routing: it found that one endpoint, and the worst hold then read +2.1 ps. It is not in the committed stage.
+The second version tells the two cases apart. A driver whose own output reads over 60% of the target (288 ps, 90% of the limit) takes the next larger cell, kept only if its own inputs stay within the target; otherwise, or at its largest, a BUFx6f half way from the driver to the slow loads takes those loads. Its first round resized 16 drivers, added 23 buffers, moved the leaf driver of lane 3's SRAM data clock 33 um towards its sinks (longest wire 48.4 to 15.4 um) and put a hold buffer ahead of lanes[7].u_lane/scan_in; 73 nets were routed again with no violation. Extracted, no pin was over its limit; hold read -1.0 ps at FF into lanes[3].u_sram.data_q[22]_reg/SI. The second round added two slew buffers and routed 6 nets again with no violation. Its repair_timing -hold found nothing to do, since it estimates the wires itself and read the worst hold at +2.1 ps, where the extracted wires gave -1.0 ps; after that round's route the extracted hold read +1.9 ps. A hold repair that reads the extracted wires (a hold buffer ahead of each endpoint under 2 ps where setup leaves 40 ps) was tried on the first round's database without routing: it found that one endpoint, and the worst hold then read +2.1 ps. It is not in the committed stage.
 
 Results
 -------
