@@ -58,7 +58,7 @@ make signoff in that clone at commit 6c42e99 ran every step on the closed top; t
      - pass
      - pass (961 s)
 
-`signoff run --record` after make signoff, with those two rows off signoff/pending (commit 6c42e99), gave SIGNOFF PASS on the top with 28 checks and wrote its figures to runs/signoff.csv; `signoff run --release` at commit 40299e0 gave SIGNOFF PASS with 29, the recorded figures among them. The lane's whole run in the same make signoff gave SIGNOFF PASS (27 checks), and the layout checks passed on both levels (7 on the top, 6 on the lane).
+`signoff run --record` after make signoff, with those two rows off signoff/pending (commit 6c42e99), gave SIGNOFF PASS on the top with 28 checks and wrote its figures to runs/signoff.csv; `signoff run --release` at commit 40299e0 gave SIGNOFF PASS with 29, the recorded figures among them. The lane's whole run in the same make signoff gave SIGNOFF PASS (27 checks), as did `signoff run --release` on the lane at commit 587dc10, and the layout checks passed on both levels (7 on the top, 6 on the lane).
 
 What stays open
 ---------------

@@ -10,7 +10,7 @@ Release 1.1 is commit 068b027. `make signoff THREADS=8` rebuilt both levels to G
 
 After release 1.1, a closure stage on the extracted wires follows the top's ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. The closed top was built by make at commit 006f816 in a clone whose stages up to the ECO came from the release 1.1 build and were found up to date (vmm-closure bbd6b5b1); make signoff ran there at commit 6c42e99, `signoff run --record` after it, and `signoff run --release` at commit 40299e0. It is not a release: no clean clone has rebuilt it yet.
 
-The design is not signed off. Both levels give SIGNOFF PASS: the lane with 27 checks (also with `signoff run --release` at release 1.1), the closed top with 28 (`signoff run --record`; routing, DRC on 173 of 864 windows, LVS, slack, clocks, electrical and the static drop pass) and with 29 under `signoff run --release`, which compares the recorded figures too. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF), so make signoff fails its own-check step. Both misses stand in signoff/pending with their figures and causes; they need the clock tree built again. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+The design is not signed off. Both levels give SIGNOFF PASS: the lane with 27 checks (also with `signoff run --release`, at release 1.1 and again at commit 587dc10 in the closure clone), the closed top with 28 (`signoff run --record`; routing, DRC on 173 of 864 windows, LVS, slack, clocks, electrical and the static drop pass) and with 29 under `signoff run --release`, which compares the recorded figures too. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF), so make signoff fails its own-check step. Both misses stand in signoff/pending with their figures and causes; they need the clock tree built again. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
