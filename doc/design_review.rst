@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work against the requirements alone, by working concrete cases through it. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that must show the fix. Rows 11 to 13 come from a second reading of the architecture and the requirements, and row 14 from the four-state reset simulation.
+The architecture was reviewed before design work against the requirements alone, by working concrete cases through it. Each row below is a fault that was shown with a failing case, with the fix that the specification now carries and the test or run that must show the fix. Rows 11 to 13 come from a second reading of the architecture and the requirements, row 14 from the four-state reset simulation, and row 15 from the flat timing of the closed top.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,8 @@ The architecture was reviewed before design work against the requirements alone,
      - moderate
      - The clk side takes no request while ring_rst_n is low or in the two clk cycles after it rises, through a synchronizer of its own.
      - Ring unit test with both resets, and the testbench run that starts both resets together from a random state.
+   * - 15
+     - The two windows of row 11 do not agree under one tree. On the closed top the tiles' flip-flops arrive at a mean of 568.0 ps at SS and 294.4 ps at FF, a ratio of 0.518. A port register whose clock scales between the corners like theirs lies inside 565 to 595 ps at SS and inside 264.4 to 294.4 ps at FF only if it arrives between 565 and 568 ps at SS. The port registers' own ratios run from 0.491 to 0.537 (mean 0.510, which allows 565 to 577.6 ps), and their leaf groups spread over 550.3 to 587.2 ps at SS, so 214 lie outside the window at SS and 62 at FF.
+     - moderate
+     - None in this revision. The fast window takes the tiles' mean as the register file's arrival, while the slow window takes the register file's own 595 ps, 27 ps above the tiles' mean there, and the requirements give the register file's arrival at the slow corner only. Either the fast window is derived from 595 ps with the scaling of the block's own tree (278.4 to 308.4 ps on the closed top), or the port registers' branches are built with a lower fast-to-slow ratio than the tiles', which takes about 200 ps of RVT delay cells in each of them. The check keeps the windows as specified and the miss stays in signoff/pending.
+     - scripts/sta_checks, port_registers at SS and FF (runs/vmm_closure.rst, What stays open).

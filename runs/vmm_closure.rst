@@ -89,4 +89,22 @@ One change at the tree was tried for the second, in a clone from the scan stage 
 
 The heads of the old chains left the list, but each chain's BUFx2 cells now drove a share of the way, and the chains' last cells drove the gated SRAM and row-buffer trees from further off; the tree's balance, which counts 23 ps a delay cell, no longer held.
 
+The port register window was read again on the closed top's flat timing (scripts/sta_checks in the make signoff at commit 6c42e99). The tiles' flip-flops arrive at a mean of 568.0 ps at SS and 294.4 ps at FF, so the fast window, which the specification sets within 30 ps below the tiles' latency there, is 264.4 to 294.4 ps, while the slow window ends at the register file's 595 ps, 27 ps above the tiles' mean. A register whose clock scales between the corners like the tiles' (ratio 0.518) meets both only between 565 and 568 ps at SS. The port registers' own ratios run from 0.491 to 0.537, mean 0.510:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port registers, closed top, flat timing
+     - count
+   * - inside both windows
+     - 826
+   * - inside at SS only
+     - 23
+   * - inside at FF only
+     - 172
+   * - inside neither
+     - 39
+
+Of the 98 leaf drivers of port registers, 40 hold registers outside a window: 21 of the operand row's, 14 of the register tree's (the sequencer's op registers, issue_ready, opnd_ready, the operand's full flag and wb_valid, SS 555.6 to 572.3 ps and FF 292.2 to 307.2 ps) and 5 of the write-back registers' (collect gate 7's four leaves at 550.3 to 553.2 ps at SS and 291.0 to 293.5 ps at FF, and one of gate 6's). In the platform's Liberty at light load the clock cells' FF to SS delay ratios are 0.57 to 0.69 (BUFx2 RVT to BUFx12 SLVT), and 0.51 for HB4xp67 RVT, so a change of flavour or of delay cells above a leaf moves FF by 0.4 to 0.65 of what it moves SS. A leaf that is early at SS and already near the top of the fast window, like collect gate 7's, needs SS later by 12 ps or more with FF no later, which no such change gives. The windows as specified need the port registers' branches built with a lower ratio than the tiles', about 200 ps of RVT delay cells in each, or a fast window derived from the register file's 595 ps with the tree's own scaling (278.4 to 308.4 ps). doc/design_review.rst, row 15, keeps the finding; the check is unchanged and the miss stays in signoff/pending.
+
 The port register window and the tree's slew at SS are untouched by this stage: the first needs the two corners' windows met by the tree itself (runs/vmm_fifth_route.rst), and the second the heads of the delay chains laid near their drivers, both at the clock tree stage. The closure stage's hold repair trusts repair_timing, which does not read the extracted wires.
