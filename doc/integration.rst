@@ -198,7 +198,7 @@ The port budgets count from the clock's mean arrival at the block's registers, w
 
 Each generated SDC names the register from which its port delays count and its arrival at that corner, in a comment above each port delay. The timing reports give the arrival at all port registers, at the tiles' clock pins and at the SRAMs' clock pins, early and late at SS and FF.
 
-Figures from the release run (runs/release_1_0.rst, with the causes in runs/vmm_fourth_route.rst), on the fourth routed top after its ECO (SRAM pins and tiles from the flow's extracted report, port registers from flat timing):
+Figures from the closed top (vmm-closure bbd6b5b1, runs/vmm_closure.rst), from the hand-off's timing reports (late arrival at SS, early at FF, with the derates) and from flat timing for the tiles' flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -207,18 +207,21 @@ Figures from the release run (runs/release_1_0.rst, with the causes in runs/vmm_
      - arrival at SS
      - arrival at FF
    * - port registers
-     - 522.8 to 577.9 ps, 784 of 1,060 outside 565 to 595 ps
-     - 266.5 to 306.4 ps, 194 outside 261.5 to 291.5 ps
+     - 550.3 to 587.2 ps, 214 of 1,060 outside 565 to 595 ps
+     - 277.8 to 307.2 ps, 62 outside 264.4 to 294.4 ps
    * - SRAM clock pins
-     - 411.5 to 421.5 ps
-     - 206.7 to 225.6 ps
-   * - tiles' latest flip-flops
-     - 563.0 to 579.9 ps
-     - 273.7 to 290.0 ps
+     - 408.0 to 433.0 ps
+     - 206.8 to 231.9 ps
+   * - tile clock pins
+     - 364.9 to 388.0 ps
+     - 184.3 to 215.1 ps
+   * - tiles' flip-flops
+     - mean 568.0 ps, latest 594.1 ps
+     - mean 294.4 ps
 
 The SRAMs are clocked about 150 ps before the flip-flops at SS on purpose, so that their inputs' 50 ps hold time needs no buffers.
 
-These arrivals are open (signoff/pending). The window is the one that the neighbours must meet, and the spread is what the block still has to close.
+These arrivals are open (signoff/pending). The window is the one that the neighbours must meet, and the spread is what the block still has to close. The two windows admit a register whose clock scales between the corners like the tiles' flip-flops only between 565 and 568 ps at SS (design review, row 15). The register file's own arrival at FF is not given by the requirements, and the chip team should state it.
 
 Ports
 -----
