@@ -286,3 +286,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0 router violations after each route; sign-off routing, DRC and LVS pass; 0 pins over their slew limit
      - 27,520 cells, 52.74%
      - vmm_closure.rst
+   * - vmm-cts and vmm-groute with slow tree nets split, four versions (experiment clone; not kept)
+     - not committed, on b708e09
+     - global routing
+     - +3.3 to +10.2 ps at global routing
+     - 0
+     - -4.3 to -7.8 ps at global routing
+     - 0
+     - not routed
+     - 37 to 84 clock-tree pins over 60 ps against 98; 1,811 to 2,502 hold buffers against 1,803
+     - vmm_tree_split.rst
