@@ -448,4 +448,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open on the top's final database, the closed top (vmm-closure bbd6b5b1, runs/vmm_closure.rst): port register arrival (214 of 1,060 outside the window at SS, 62 at FF) and the clock-tree slew (104 pins over 60 ps at SS, 53 at TT, 47 at FF). On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. The release 1.0 figures in this document come from the fourth top (runs/release_1_0.rst), and the views that make handoff builds from the current commit come from the closed top. The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top's final database, the closed top (vmm-closure bbd6b5b1, runs/vmm_closure.rst): port register arrival (214 of 1,060 outside the window at SS, 62 at FF) and the clock-tree slew (104 pins over 60 ps at SS, 53 at TT, 47 at FF). On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. The release 1.2 build (runs/release_1_2.rst) rebuilt the closed top from a clean clone, byte for byte, and the views that make handoff builds come from it. Figures that this document gives as release 1.0's come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.

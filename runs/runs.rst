@@ -296,3 +296,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - not routed
      - 37 to 84 clock-tree pins over 60 ps against 98; 1,811 to 2,502 hold buffers against 1,803
      - vmm_tree_split.rst
+   * - make signoff, release 1.2 build: lane-route 3d380505, vmm-groute 5e023a15, vmm-route 3aded9a1, ECO and closure
+     - b708e09
+     - sign-off of the closed top, rebuilt from a clean clone with every database byte for byte as before
+     - +8.9 ps extracted
+     - 0
+     - +1.5 ps extracted; flat +1.0 ps at FF func
+     - 0
+     - 0 router violations after the ECO and the closure; SIGNOFF PASS on both levels
+     - 27,520 cells, 52.74%
+     - release_1_2.rst

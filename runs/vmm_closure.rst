@@ -105,6 +105,6 @@ The port register window was read again on the closed top's flat timing (scripts
    * - inside neither
      - 39
 
-Of the 98 leaf drivers of port registers, 40 hold registers outside a window: 21 of the operand row's, 14 of the register tree's (the sequencer's op registers, issue_ready, opnd_ready, the operand's full flag and wb_valid, SS 555.6 to 572.3 ps and FF 292.2 to 307.2 ps) and 5 of the write-back registers' (collect gate 7's four leaves at 550.3 to 553.2 ps at SS and 291.0 to 293.5 ps at FF, and one of gate 6's). In the platform's Liberty at light load the clock cells' FF to SS delay ratios are 0.57 to 0.69 (BUFx2 RVT to BUFx12 SLVT), and 0.51 for HB4xp67 RVT, so a change of flavour or of delay cells above a leaf moves FF by 0.4 to 0.65 of what it moves SS. A leaf that is early at SS and already near the top of the fast window, like collect gate 7's, needs SS later by 12 ps or more with FF no later, which no such change gives. The windows as specified need the port registers' branches built with a lower ratio than the tiles', about 200 ps of RVT delay cells in each, or a fast window derived from the register file's 595 ps with the tree's own scaling (278.4 to 308.4 ps). doc/design_review.rst, row 15, keeps the finding; the check is unchanged and the miss stays in signoff/pending.
+Of the 98 leaf drivers of port registers, 40 hold registers outside a window: 21 of the operand row's, 14 of the register tree's (the sequencer's op registers, issue_ready, opnd_ready, the operand's full flag and wb_valid, SS 555.6 to 572.3 ps and FF 292.2 to 307.2 ps) and 5 of the write-back registers' (collect gate 7's four leaves at 550.3 to 553.2 ps at SS and 291.0 to 293.5 ps at FF, and one of gate 6's). In the platform's Liberty at light load the clock cells' FF to SS delay ratios are 0.57 to 0.69 (BUFx2 RVT to BUFx12 SLVT), and 0.51 for HB4xp67 RVT, so a change of flavour or of delay cells above a leaf moves FF by 0.4 to 0.65 of what it moves SS. A leaf that is early at SS and already near the top of the fast window, like collect gate 7's, needs SS later by 12 ps or more with FF no later, which no such change gives. The windows as specified need the port registers' branches built with a lower ratio than the tiles', about 200 ps of RVT delay cells in each, or a fast window derived from the register file's 595 ps with the tree's own scaling (278.4 to 308.4 ps). The design review keeps the finding as its row 15; the check is unchanged and the miss stays in signoff/pending.
 
 The port register window and the tree's slew at SS are untouched by this stage: the first needs the two corners' windows met by the tree itself (runs/vmm_fifth_route.rst), and the second the heads of the delay chains laid near their drivers, both at the clock tree stage. The closure stage's hold repair trusts repair_timing, which does not read the extracted wires.

@@ -6,15 +6,13 @@ Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vec
 
 The planned size is corrected from the first estimate: each lane synthesizes to 17,779 cells at a 52-bit digit, the widest that the requirements accept, so a lane is planned at about 18,000 cells rather than 26,000 and the block at about 162,000 synthesized cells rather than 224,000. No logic is added to fill the estimate and no function is cut. The cell ceilings are 36,000 a lane and 32,000 for the top's own cells, and the outlines are fixed at 45.846 by 91.692 um for the lane and 473.958 by 179.820 um for the top.
 
-Release 1.1 is commit 068b027. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone with build/ empty, which began at commit bb57ef4 and was moved to 29c7a11 and then 068b027 before the top's ECO ran its finish phases; those commits change only the ECO's scripts, so every other stage ran on the inputs of 068b027 (runs/release_1_1.rst, which also says what was run again in that clone and why). It builds the sixth routed top: a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own (runs/vmm_sixth_route.rst).
+Release 1.2 is commit b708e09. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone of that commit with build/ empty (runs/release_1_2.rst), and every database came out byte for byte as the closed top's. The closed top is the sixth routed top (a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own, runs/vmm_sixth_route.rst) with a closure stage on the extracted wires after the ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. Release 1.1 (commit 068b027, runs/release_1_1.rst) built the sixth top without the closure stage, and release 1.0 (commit 1bc68cb, runs/release_1_0.rst) the fourth top.
 
-After release 1.1, a closure stage on the extracted wires follows the top's ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. The closed top was built by make at commit 006f816 in a clone whose stages up to the ECO came from the release 1.1 build and were found up to date (vmm-closure bbd6b5b1); make signoff ran there at commit 6c42e99, `signoff run --record` after it, and `signoff run --release` at commit 40299e0. It is not a release: no clean clone has rebuilt it yet.
-
-The design is not signed off. Both levels give SIGNOFF PASS: the lane with 27 checks (also with `signoff run --release`, at release 1.1 and again at commit 587dc10 in the closure clone), the closed top with 28 (`signoff run --record`; routing, DRC on 173 of 864 windows, LVS, slack, clocks, electrical and the static drop pass) and with 29 under `signoff run --release`, which compares the recorded figures too. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass; 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF), so make signoff fails its own-check step. Both misses stand in signoff/pending with their figures and causes; they need the clock tree built again. Release 1.0 (commit 1bc68cb, runs/release_1_0.rst) built the fourth top. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks, also with `signoff run --release`, and the top with 29 (`signoff run --release` on the top had not ended when this was written). Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
-The lane's figures come from the release 1.1 build (runs/release_1_1.rst) at commit 068b027 (lane-route 3d380505), which make signoff of the closed top found unchanged (SIGNOFF PASS, 27 checks). The top's figures come from the closed top (runs/vmm_closure.rst): vmm-groute 0ed54eb9, vmm-route 3aded9a1 and vmm-eco f2a6218e from the release 1.1 build, and vmm-closure bbd6b5b1 at commit 006f816, with make signoff at commit 6c42e99 and `signoff run --record` after it.
+All figures come from the release 1.2 build at commit b708e09 (runs/release_1_2.rst): lane-route 3d380505 and the top's stages vmm-groute 5e023a15, vmm-route 3aded9a1 and the ECO and closure stages after them, whose databases equal the closed top's of runs/vmm_closure.rst. The sign-off figures in runs/signoff.csv were recorded on those same databases (the lane in the release 1.1 build, the top in the closure clone).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -31,7 +29,7 @@ The lane's figures come from the release 1.1 build (runs/release_1_1.rst) at com
 | block insertion delay to any flop, SS | 595 ps | 594.1 ps, flat | scripts/sta_checks |
 | port registers' clock arrival | 565 to 595 ps at SS, the tiles' window at FF | 550.3 to 587.2 ps, 214 of 1,060 outside at SS; 277.8 to 307.2 ps, 62 outside at FF (open) | scripts/sta_checks |
 | clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 0 of 5,210 register pins over at TT, worst 56.96 ps; own check: 104 tree pins over at SS, 53 at TT, 47 at FF, worst 144.6 ps at a delay chain's head (open) | signoff vmm (whole), scripts/sta_checks |
-| scan shift through all nine chains of the top | pass | pass, step of 961 s | make vmm-scan-shift in make signoff |
+| scan shift through all nine chains of the top | pass | pass, step of 1,247 s | make vmm-scan-shift in make signoff (release 1.2 build) |
 | lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) |
 | lane static IR drop | 0.5% | VDD 0.32%, VSS 0.24% | signoff lane (whole) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release | signoff lane (whole and --release) |
@@ -41,7 +39,7 @@ The lane's figures come from the release 1.1 build (runs/release_1_1.rst) at com
 | top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 0.92%, VSS 1.38% at the SRAM of lane 0 | signoff vmm (whole) |
 | top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 29 with --release (make signoff's own run, begun while signoff/pending still held rows for clocks and electrical: SIGNOFF FAIL on those two rows, on levels and on its power figure, since the lane's run ended during the top's) | signoff vmm (whole, --record, --release) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in make signoff of the release 1.2 build; 28 with --record and 29 with --release on the same database in the closure clone | signoff vmm (whole, --record, --release) |
 
 Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
 
