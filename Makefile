@@ -129,8 +129,6 @@ vmm-place: vmm-floorplan
 	  env OUT=build/vmm $(OPENROAD) flow/vmm/place.tcl
 	@$(STAGE) vmm picture "build/vmm/place.odb flow/common/picture.tcl" build/vmm/place.png \
 	  env DB=build/vmm/place.odb PICTURE=build/vmm/place.png $(GUI) flow/common/picture.tcl < /dev/null
-	@mkdir -p runs
-	@cp build/vmm/place.png runs/vmm_place.png
 	@cat build/vmm/place_timing.txt
 
 ci-flow: lane-check

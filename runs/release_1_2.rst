@@ -1,7 +1,7 @@
 Release 1.2 build
 =================
 
-make signoff rebuilt both levels from a clean clone of commit b708e09, with build/ empty, on eight threads, from 22:05. Its hand-off step was still running at 03:55, when this record was first written:
+make signoff rebuilt both levels from a clean clone of commit b708e09, with build/ empty, on eight threads, from 22:05:20 to 04:19:09 (22,429 s of wall time):
 
 ::
 
@@ -36,7 +36,20 @@ Other runs on the machine during the build: the global-route experiments of runs
 Results
 -------
 
-By 03:55 these steps of make signoff had ended: xcheck-step, layout-lane, flush-step, verdict-lane, layout-vmm, scan-step and verdict-vmm passed, and sta-step failed on the two own checks below. handoff-step had not ended.
+make signoff ended with exit status 2::
+
+    signoff: verdict-vmm pass
+    signoff: handoff-step pass
+    signoff: sta-step fail
+    signoff: scan-step pass
+    signoff: verdict-lane pass
+    signoff: layout-lane pass
+    signoff: layout-vmm pass
+    signoff: flush-step pass
+    signoff: xcheck-step pass
+    signoff: failed: sta-step
+
+sta-step failed only on the two own checks below.
 
 The sign-off verdicts in make signoff::
 
@@ -47,7 +60,7 @@ The top's run took 1,948 s. `signoff run signoff/lane.toml --release` on the sam
 
     SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
-`signoff run signoff/vmm.toml --release` had not ended at 03:55. Both compare the figures recorded in runs/signoff.csv, which were recorded on the same databases.
+`signoff run signoff/vmm.toml --release` had not ended at 04:25, when this record was written. Both compare the figures recorded in runs/signoff.csv, which were recorded on the same databases.
 
 Own checks
 ----------
@@ -82,6 +95,8 @@ Own checks
    * - clock-tree slew, 60 ps
      - FAIL: 104 pins over at SS (worst 144.6 ps at clkdelay_35/A), 53 at TT, 47 at FF
    * - hand-off (handoff-step)
-     - not ended at 03:55
+     - PASS: 46 files with their manifest; the hand-off's own drop report reads VSS 1.59% at SS against the top's 1.5%, as on the closed top (runs/handoff.rst), where the sign-off's reads 1.38%
 
 These are the closed top's figures of runs/vmm_closure.rst, and both misses stand in signoff/pending with their causes: the two corners' port windows admit a register that scales like the tiles' flip-flops only between 565 and 568 ps at SS (the design review, row 15), and four changes at the tree have not cleared the slow clock pins (runs/vmm_tree_split.rst). The design is therefore not signed off.
+
+The hand-off's manifest names the commit b708e09-dirty. The top's placement recipe in the Makefile copied the placement picture that it had just drawn over the committed runs/vmm_place.png, which came out the same size with other bytes, and the manifest counts any changed tracked file; runs/handoff.rst had noted the same at release 1.0. No stage input changed. The copy is taken out of the Makefile after this release, so that a build writes nothing that is committed.
