@@ -60,7 +60,11 @@ The top's run took 1,948 s. `signoff run signoff/lane.toml --release` on the sam
 
     SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
-`signoff run signoff/vmm.toml --release` had not ended at 04:25, when this record was written. Both compare the figures recorded in runs/signoff.csv, which were recorded on the same databases.
+`signoff run signoff/vmm.toml --release`, in a folder of its own, took 3,641 s on four jobs, alongside make signoff's own run of the top for its first 23 minutes::
+
+    SIGNOFF PASS vmm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both compare the figures recorded in runs/signoff.csv, which were recorded on the same databases.
 
 Own checks
 ----------
