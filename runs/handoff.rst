@@ -128,3 +128,8 @@ Its worst VSS points at SS are the SRAM of lane 0 (11.41 mV) and the clock branc
     sdc check: build/handoff_work/selftest/vmm_lane_func_SS.sdc gives other slacks than the project's constraints at 193 ports
     sdc check: constraints/lane_func.sdc does not say on its first line that it is generated
     handoff-selftest: every check refused its bad input
+
+Release 1.2 build
+-----------------
+
+make signoff's hand-off step in the release 1.2 build (runs/release_1_2.rst) rebuilt the closed top's hand-off from a clean clone of commit b708e09: 46 files, every report, SDC, Liberty, LEF and netlist the same bytes as in the closure clone, the SPEF files different only in their *DATE line and the GDS files in their header's time stamp. Its figures are those of the section above.

@@ -103,4 +103,6 @@ Own checks
 
 These are the closed top's figures of runs/vmm_closure.rst, and both misses stand in signoff/pending with their causes: the two corners' port windows admit a register that scales like the tiles' flip-flops only between 565 and 568 ps at SS (the design review, row 15), and four changes at the tree have not cleared the slow clock pins (runs/vmm_tree_split.rst). The design is therefore not signed off.
 
+Compared with the closure clone's hand-off, every report, SDC, Liberty, LEF and netlist under build/handoff is the same bytes, the six SPEF files differ only in their *DATE line, and the two GDS files in their header's time stamp.
+
 The hand-off's manifest names the commit b708e09-dirty. The top's placement recipe in the Makefile copied the placement picture that it had just drawn over the committed runs/vmm_place.png, which came out the same size with other bytes, and the manifest counts any changed tracked file; runs/handoff.rst had noted the same at release 1.0. No stage input changed. The copy is taken out of the Makefile after this release, so that a build writes nothing that is committed.
