@@ -306,13 +306,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0 router violations after the ECO and the closure; SIGNOFF PASS on both levels
      - 27,520 cells, 52.74%
      - release_1_2.rst
-   * - vmm-groute with the clock on M6 to M7, and four other versions; vmm-route of the first through the ECO (experiment clone; not in the flow)
+   * - vmm-groute with the clock on M6 to M7, and four other versions; vmm-route of the first through the closure, and make signoff on it (experiment clone; not in the flow)
      - not committed, on bbe38b3
-     - post-route ECO; closure started
+     - closed top; flat checks fail hold (-4.0 ps at SS, -2.0 ps at FF) and the latest flip-flop (638.5 ps)
      - +12.2 ps at global routing, -11.0 ps extracted after detailed routing
      - 0 at global routing
      - +2.2 ps at global routing, -8.2 ps extracted after detailed routing
      - 0
      - 20 router violations against 61
-     - 74 clock-tree pins over 60 ps at global routing against 98, 87 after detailed routing against 111; 267 flip-flops over 595 ps after detailed routing, none over 592 ps after the ECO's trim; after the ECO 0 violations, setup +11.1 ps, hold +2.4 ps, 88 pins over 60 ps
+     - 74 clock-tree pins over 60 ps at global routing against 98, 87 after detailed routing against 111; 267 flip-flops over 595 ps after detailed routing, none over 592 ps after the ECO's trim; after the ECO 0 violations, setup +11.1 ps, hold +2.4 ps, 88 pins over 60 ps; closed top 83 pins over at SS against 104, 230 port registers outside the FF window against 62; not kept
      - vmm_clock_layers.rst

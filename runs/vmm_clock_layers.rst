@@ -74,7 +74,7 @@ B keeps M5 for the vertical wires. It left fewer pins over than A but a worse ho
 Why the gated trees kept their slow wires
 -----------------------------------------
 
-After A's global route, of the 255 clock nets above the leaves with 20 um or more of guides on M4 to M7, 70 still had more than 30% of that length on M4 and M5: every one of them lies behind a clock gate (the row-buffer, broadcast-row, operand-row and collect gates) or in a delay chain under one. The global router reports 2,396 clock nets, but it gives those nets the signal range. The worst pin of A sits on one of them, clknet_0_u_row_buffers.buffers[3].srams[2].digit_clk: a BUFx12 beside the row-buffer gate of SRAM 2 at (194, 45) um drives six loads between x = 157 and 221 um over 30.8 fF of wire, laid as a staircase of M2 and M3 guides; its output reads 46.6 ps and its loads 141 to 143 ps at SS.
+After A's global route, of the 255 clock nets above the leaves with 20 um or more of guides on M4 to M7, 70 still had more than 30% of that length on M4 and M5: every one of them lies behind a clock gate (the row-buffer, broadcast-row, operand-row and collect gates) or in a delay chain under one. The global router reports 2,396 clock nets, but it laid those nets on the lower layers whatever the range (see Why the range did not hold, below). The worst pin of A sits on one of them, clknet_0_u_row_buffers.buffers[3].srams[2].digit_clk: a BUFx12 beside the row-buffer gate of SRAM 2 at (194, 45) um drives six loads between x = 157 and 221 um over 30.8 fF of wire, laid as a staircase of M2 and M3 guides; its output reads 46.6 ps and its loads 141 to 143 ps at SS.
 
 A route of its own for those nets (flow code tried in C and D, not kept: every clock net that drives no register, SRAM or tile clock pin and spans 20 um or more, marked for the incremental global route by taking its driver off the net and putting it back, and routed with both layer ranges at M6 to M7) was probed first on A's global-route database. Routed afresh, that database left 63 pins over 60 ps, and with the 237 such nets routed again on M6 and M7, 18 (worst 145.7 ps); the probe's timing was not read. Inside the stage the step did not carry over. In C, which ran it after the first route, after each balance round and after the chains' reordering (and, in a second version with the same figures, after repair's rounds as well), the incremental routes left some clock nets on long detours: clknet_0_u_row_buffers.buffers[3].srams[3].digit_clk, 55 um across, had 31.2 fF of wire, 142 um of M3 guides and 285.4 ps at clkdelay_1087/A, where a fresh route of the same placement gave it 15.9 fF and 34.3 ps. D routed every net afresh after repair and then ran the step once; the signal nets' new routes undid the repair and the balance (latest flip-flop 638.4 ps, setup -44.7 ps, hold -51.0 ps). Neither is kept.
 
@@ -108,7 +108,7 @@ A went on to detailed routing (vmm-route at eight threads in the same clone, 2,7
      - 566.3 to 587.6 ps
      - 563.5 to 575.9 ps
 
-The delay-chain heads left the list, as at global route. The flip-flops over 595 ps are row-buffer registers (u_row_buffers.buffers[3].srams[3] and srams[7], buffers[1].srams[3]), whose gated trees the global router lays like signals; on global-route parasitics no flip-flop of the tree was later than 591.5 ps.
+The delay-chain heads left the list, as at global route. The flip-flops over 595 ps are row-buffer registers (u_row_buffers.buffers[3].srams[3] and srams[7], buffers[1].srams[3]), whose gated trees the global router laid on the lower layers; on global-route parasitics no flip-flop of the tree was later than 591.5 ps.
 
 After the ECO's trim
 --------------------
@@ -158,11 +158,44 @@ The trim brought every flip-flop of A under 592 ps, so the 267 late flip-flops a
      - 111 of 9,720, 144.4 ps at clkdelay_35/A
      - 88 of 9,922, 126.5 ps at u_row_buffers.buffers[3].srams[3].digit[11]_reg/CLK
 
-The closure stage had started on A's final database and had not ended when this record was written; the flat checks and the sign-off run had not run on A.
+Closure and make signoff on A
+-----------------------------
+
+The closure stage (flow/vmm/closure.tcl) then ran on A's final database in the same clone, and after it `make signoff THREADS=4`, whose earlier stages make found up to date. The closure's own report ended at setup +10.9 ps at SS and hold +2.4 ps at FF, against +8.9 and +1.9 ps for the release 1.2 build. On the way it moved the clock buffer clkbuf_2_0__f_u_row_buffers.buffers[3].srams[3].digit_clk 27.1 um towards its loads, which shortened that buffer's own longest wire from 48.4 to 28.4 um and lengthened the gated net that feeds it. The project's flat checks (scripts/sta_checks, sta-step of make signoff) read the closed top with the tiles' netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - closed top, flat checks
+     - clock on M4 to M7 (release 1.2 build, runs/release_1_2.rst)
+     - A: clock on M6 to M7
+   * - flat timing, SS func: setup, hold
+     - +8.9 ps, +2.3 ps (pass)
+     - +10.9 ps, -4.0 ps (fail)
+   * - flat timing, FF func: setup, hold
+     - +236.3 ps, +1.0 ps (pass)
+     - +253.2 ps, -2.0 ps (fail, in the result boundary class)
+   * - flat timing, SS and FF shift: hold
+     - +21.5 ps, +3.3 ps
+     - +20.6 ps, +5.3 ps
+   * - latest flip-flop at SS (limit 595 ps)
+     - 594.1 ps (pass)
+     - 638.5 ps at u_row_buffers.buffers[3].srams[3].digit[10]_reg/CLK (fail)
+   * - port registers outside the window at SS; at FF
+     - 214; 62
+     - 176; 230
+   * - clock-tree pins over 60 ps at SS, TT and FF; worst at SS
+     - 104, 53, 47; 144.6 ps
+     - 83, 50, 42; 147.0 ps at clkbuf_2_0__f_u_row_buffers.buffers[3].srams[3].digit_clk/A
+
+The worst clock pin and the late flip-flop both lie behind the buffer that the closure moved. The sign-off run of the top in the same make signoff (3,171 s) gave SIGNOFF FAIL: slack (hold -2.7 ps at SS from opnd_data[6] to u_operand.row[6]_reg/D, 3 of 12,588 endpoints), levels (the tile's GDS had not yet been judged by its own run in that build folder when the top's check read it) and record (power 62.7 mW against the recorded 114.7 mW, which follows from the same missing tile run). The other own checks of make signoff passed.
 
 What was kept
 -------------
 
-Nothing in the committed flow yet. At global route, after detailed routing and after the ECO, A leaves fewer slow clock pins (a quarter fewer at global route, a fifth after detailed routing and after the ECO), fewer router violations, better setup and hold, a tighter tree and an ECO of under half the time, with the latest flip-flop under the limit after the ECO. It goes into the flow once its closure, flat checks and sign-off have run to the end, since the release 1.2 build passes every check but the two pending rows and the project's figures come from it. The change itself is one argument in flow/vmm/groute.tcl (`set_routing_layers -signal M2-M7 -clock M6-M7` in place of `-clock M4-M7`), with the same clock range in the incremental routes of flow/vmm/eco.tcl and flow/vmm/closure.tcl.
+Not A. A release build from a clone with A was started and stopped in the tile's route stage once the flat checks above had read A's closed top: it fails three own checks that the release 1.2 build passes (flat hold at SS and FF, latest flip-flop) and puts 230 port registers outside the FF window against 62, for 21 fewer slow clock pins at SS.
 
-Even so, A leaves 88 pins over 60 ps at SS after the ECO. They lie mostly on nets behind clock gates, which the global router routes as signals whatever the clock range says, and a reroute of those nets alone inside the stage left detours. signoff/pending keeps the clock-slew row, with this attempt in its list.
+Why the range did not hold
+--------------------------
+
+The record above said that the global router lays the nets behind clock gates as signals. An analysis session on A's global-route database (the top with the tiles' slow views, on global-route parasitics) read it again. Those nets are clock nets above the leaves in the database (signal type CLOCK already after the tree; clknet_0_u_row_buffers.buffers[3].srams[2].digit_clk drives four BUFx12 and two BUFx2 and no register), which is what the router's clock range applies to. A fresh global route of the whole database with `-clock M6-M7` still gave that net 56 um of M4 guides and 114 um of M5, while the root net clknet_0_clk went to M6; with a layer adjustment of 0 on M6 and M7 the root net went to M4 and M5 instead. The router's layer assignment treats the range as a preference that it leaves where the upper layers are busy, whatever the gate. The next attempt (runs/vmm_resistance_aware.rst) starts from that.
