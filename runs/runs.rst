@@ -316,3 +316,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 20 router violations against 61
      - 74 clock-tree pins over 60 ps at global routing against 98, 87 after detailed routing against 111; 267 flip-flops over 595 ps after detailed routing, none over 592 ps after the ECO's trim; after the ECO 0 violations, setup +11.1 ps, hold +2.4 ps, 88 pins over 60 ps; closed top 83 pins over at SS against 104, 230 port registers outside the FF window against 62; not kept
      - vmm_clock_layers.rst
+   * - vmm-groute 049a6d22 and vmm-route with resistance-aware global routing (experiment clone; not in the flow)
+     - not committed, on d444429
+     - detailed routing; ECO and closure running
+     - +17.2 ps at global routing, -44.9 ps extracted after detailed routing
+     - 0 at global routing
+     - -4.7 ps at global routing, -12.4 ps extracted after detailed routing
+     - 0
+     - 1 router violation
+     - 3 clock-tree pins over 60 ps at global routing against 98, 19 after detailed routing against 111; latest flip-flop 619.3 ps after detailed routing; the global-route estimate underrates M5 to M7 capacitance by 21 to 47%
+     - vmm_resistance_aware.rst

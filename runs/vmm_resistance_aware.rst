@@ -1,0 +1,166 @@
+Top: resistance-aware global routing
+====================================
+
+Sixth attempt at the clock-path slew (signoff/pending, clock_slew). The fifth (runs/vmm_clock_layers.rst) found that the global router's layer assignment leaves clock nets above the leaves on M2 to M5 where the upper layers are busy, whatever the clock range: the first levels under the row-buffer and operand-row gates, and the nets that feed the delay chains, which carry the slowest clock pins. The platform's per-layer resistance (46.2 ohm/um on M2, 36.3 on M3, about 20 on M4 and M5, about 12 on M6 and M7) makes every micron there two to four times slower than on M6 or M7.
+
+The global router of this machine's OpenROAD has a flag, `global_route -resistance_aware`, that weighs each layer's resistance in the layer assignment. It is set anew by every call of global_route, the incremental ones included, so a run that wants it passes it to each call.
+
+Probe on a global-route database
+--------------------------------
+
+An analysis session read the global-route database of the fifth attempt's version A (clock on M6 to M7), with the tiles' slow views and the SDC, routed the whole block afresh and counted the clock pins over 60 ps at SS on global-route parasitics (four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fresh global route of the same placement
+     - clock pins over 60 ps at SS, worst
+     - guides of clknet_0_u_row_buffers.buffers[3].srams[2].digit_clk, M4 / M5 / M6 / M7
+   * - as stored (A's stage, incremental routes after the first)
+     - 74, 143.0 ps
+     - 33 / 46 / 25 / 18 um, with 54 um on M2 and 81 on M3
+   * - clock on M6 to M7
+     - 63, 145.2 ps
+     - 56 / 114 / 30 / 0 um
+   * - clock on M6 to M7, -resistance_aware
+     - 17, 94.4 ps
+     - 4 / 6 / 79 / 67 um
+   * - clock on M4 to M7 (the flow's range), plain
+     - 71, 135.1 ps
+     - 38 / 79 / 40 / 0 um
+   * - clock on M4 to M7, -resistance_aware
+     - 17, 94.4 ps
+     - 4 / 5 / 78 / 69 um
+
+With the flag, the clock range no longer matters here: both ranges put the gated nets on M6 and M7 and leave the same 17 pins over. Global routing kept no overflow.
+
+The flow's change
+-----------------
+
+Every call of global_route in the top's global-route stage (flow/vmm/groute.tcl), in the post-route ECO (flow/vmm/eco.tcl) and in the closure stage (flow/vmm/closure.tcl) passes `-resistance_aware`; the layer ranges stay as they were (signals on M2 to M7, the clock on M4 to M7). The tile's flow is unchanged.
+
+At global route
+---------------
+
+vmm-groute ran at eight threads in a clone whose earlier stages were copied from the release 1.2 build (vmm-cts unchanged), as in the fifth attempt. Figures from the stage's own report (build/vmm/groute_timing.txt) on global-route parasitics; the last row from an analysis session on each stage's database (guides of clock nets that drive no register, SRAM or tile clock pin, with 20 um or more on M4 to M7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - release 1.2 build (runs/release_1_2.rst; clock on M4 to M7)
+     - A (vmm-groute f215ccac, clock on M6 to M7)
+     - resistance-aware (vmm-groute 049a6d22, clock on M4 to M7)
+   * - after the first route: setup at SS, hold at FF, latest flip-flop at SS
+     - -74.9 ps, -78.2 ps, 673.5 ps
+     - -92.9 ps, -93.2 ps, 652.2 ps
+     - -0.3 ps, -44.7 ps, 589.4 ps
+   * - after the tree's rebalance on global-route parasitics: setup, flip-flop skew at SS
+     - -85.1 ps, 38.6 ps
+     - -104.8 ps, 32.2 ps
+     - +8.6 ps, 25.0 ps
+   * - after repair: setup at SS, hold at FF
+     - +10.4 ps, -7.8 ps
+     - +12.2 ps, +2.2 ps
+     - +17.2 ps, -4.7 ps (7.7 ps in all)
+   * - clock-tree pins over 60 ps at SS or FF, worst
+     - 98, 136.2 ps at clkdelay_35/A
+     - 74, 143.0 ps
+     - 3, 65.4 ps at clkbuf_2_0__f_u_row_buffers.buffers[0].srams[3].digit_clk/A
+   * - flip-flops at SS: earliest to latest
+     - 545.5 to 593.5 ps
+     - 559.3 to 591.5 ps
+     - 561.7 to 586.8 ps
+   * - tiles' clock pins at SS
+     - 572.9 to 591.3 ps
+     - 563.8 to 573.3 ps
+     - 563.6 to 577.4 ps
+   * - port registers outside 565 to 595 ps at SS; range at FF
+     - 50; 280.2 to 312.1 ps
+     - 8; 282.3 to 305.2 ps
+     - 7; 280.3 to 302.2 ps
+   * - hold buffers
+     - 1,803
+     - 1,857
+     - 2,026
+   * - overflow; total wire length of the first route
+     - 0; 688,823 um
+     - 0
+     - 0; 674,587 um
+   * - clock nets above the leaves with more than 30% of their upper guides on M4 and M5
+     - 242 of 250
+     - 70 of 255
+     - 11 of 238
+   * - stage wall time
+     - 1,858 s
+     - not read
+     - 2,666 s
+
+The slow clock pins nearly vanish at global route, the first route already meets setup and the insertion limit before any rebalance, and the tree comes out tighter. The price is 223 more hold buffers than the release build (95 more from ports, 79 more among the top's other paths, 27 more from the tiles into the top and 23 more at the SRAM outputs) and a stage 808 s longer.
+
+After detailed routing
+----------------------
+
+vmm-route went on in the same clone at eight threads. Figures from the stage's report (build/vmm/route_timing.txt, extracted parasitics) against the release 1.2 build's and A's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after detailed routing, extracted
+     - release 1.2 build
+     - A
+     - resistance-aware
+   * - detailed routing wall time; violations left
+     - 3,493 s; 61
+     - 2,741 s; 20
+     - 3,650 s; 1 (an M2 spacing at SRAM 3's pin edge)
+   * - setup at SS, hold at FF
+     - -19.0 ps, -10.7 ps
+     - -11.0 ps, -8.2 ps
+     - -44.9 ps, -12.4 ps
+   * - flip-flops at SS: earliest to latest, skew
+     - 525.5 to 594.6 ps, 69.1 ps
+     - 546.2 to 606.0 ps, 59.8 ps
+     - 558.3 to 619.3 ps, 61.0 ps
+   * - tiles' clock pins at SS
+     - 566.3 to 587.6 ps
+     - 563.5 to 575.9 ps
+     - 571.8 to 592.3 ps
+   * - clock-tree pins over 60 ps at SS (analysis session of runs/vmm_clock_layers.rst: routed database, its SPEF, tiles' slow views), worst
+     - 111 of 9,720, 144.2 ps at clkdelay_35/A
+     - 87 of 9,922, 126.4 ps
+     - 19 of 9,826, 85.6 ps at clkbuf_2_0__f_u_row_buffers.buffers[0].srams[3].digit_clk/A
+
+Detailed routing came nearly clean by itself, and the slow clock pins fell to a sixth of the release build's; 14 of the 19 are inputs of delay-chain cells (clkdelay_*/A). Timing did not follow global route: the flip-flops' latest arrival rose by 32.5 ps from the global-route figure (586.8 to 619.3 ps), against 1.1 ps in the release build and 14.5 ps in A, and the worst setup path (-44.9 ps, u_sequencer.op_limb_top[5]_reg to u_sequencer.slot_access[1]_reg) is launched at 603.2 ps and captured at 569.2 ps after the pessimism removal: a skew of 34 ps between two sequencer registers that global-route parasitics had put within the tree's 25 ps. An analysis session read that launch register's clock path twice at SS, on the global-route database with its global-route parasitics and on the routed database with its SPEF: the same 22 buffers, the register's clock pin at 584.3 ps against 603.2 ps. Every stage of the tree is 1 to 4 ps slower after extraction, and the load capacitance along the path sums to 148.0 fF extracted against 123.7 fF estimated, 20% more (clkdelay_2 15.7 against 10.9 fF, clkbuf_0_clk_regs 21.0 against 16.8 fF, clkbuf_1_0_1_clk_regs 28.3 against 25.0 fF). Resistance is not the gap: the platform's via resistances (8 to 17 ohm a cut) add about 75 ohm to a stack from M6 to a pin, under a picosecond at these loads. The global router's estimate takes the platform's per-layer capacitance (0.176 fF/um on M6 and 0.147 on M7, less than the 0.189 of M4). Where the release build's tree ran, mostly on M2 to M5, its latest flip-flop moved by 1.1 ps from global route to extraction. A fit over the routed database measured that gap layer by layer. The routed DEF's wire lengths by layer (every net with 5 um or more of wire) were set against each net's total capacitance in the routed SPEF, by least squares without a constant term:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fF per um
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - platform estimate (setRC.tcl), used at global route
+     - 0.185
+     - 0.154
+     - 0.189
+     - 0.172
+     - 0.176
+     - 0.147
+   * - extracted, fitted over 10,761 signal nets
+     - 0.157
+     - 0.156
+     - 0.203
+     - 0.208
+     - 0.214
+     - 0.216
+
+Summed over those nets, the extracted capacitance is 1.13 times the estimate; over the 310 clock nets whose names matched between the two files, 1.18 times (that fit, on fewer nets, is rougher: 0.224 fF/um on M6 and 0.173 on M7). The estimate is 15% high on M2, about right on M3, and low on every upper layer: by 21% on M5, 22% on M6 and 47% on M7. A router that prefers the low-resistance upper layers therefore moves wire to exactly the layers whose capacitance the stage underrates, and the tree that the stage balanced and the paths that it repaired come out slower once extracted. The release build's tree, on M2 to M5, saw errors of both signs that largely cancelled.
+
+Where it stands
+---------------
+
+The ECO and the closure stage were running on this routed database when this record was written; the flat checks and the sign-off run have not run on it. The flow change is not committed. The next run gives the global-route stage (and the ECO's and the closure's incremental routes) the fitted per-layer capacitance with set_layer_rc, keeps `-resistance_aware`, and is judged again at global route and after detailed routing, where the latest flip-flop and the setup slack must hold up as they did in the release build.
