@@ -160,7 +160,9 @@ Detailed routing came nearly clean by itself, and the slow clock pins fell to a 
 
 Summed over those nets, the extracted capacitance is 1.13 times the estimate; over the 310 clock nets whose names matched between the two files, 1.18 times (that fit, on fewer nets, is rougher: 0.224 fF/um on M6 and 0.173 on M7). The estimate is 15% high on M2, about right on M3, and low on every upper layer: by 21% on M5, 22% on M6 and 47% on M7. A router that prefers the low-resistance upper layers therefore moves wire to exactly the layers whose capacitance the stage underrates, and the tree that the stage balanced and the paths that it repaired come out slower once extracted. The release build's tree, on M2 to M5, saw errors of both signs that largely cancelled.
 
+With those fitted capacitances given to the estimate (set_layer_rc on M2 to M7, the platform's resistance kept), the same analysis session on the global-route database put the launch register's clock pin at 607.3 ps, against 603.2 ps extracted and 584.3 ps with the platform's figures; the tree nets' capacitances along the path came within 1.7 fF of the extracted ones. (Given with -capacitance alone, set_layer_rc also zeroes the layer's resistance: that first probe read 580.8 ps.)
+
 Where it stands
 ---------------
 
-The ECO and the closure stage were running on this routed database when this record was written; the flat checks and the sign-off run have not run on it. The flow change is not committed. The next run gives the global-route stage (and the ECO's and the closure's incremental routes) the fitted per-layer capacitance with set_layer_rc, keeps `-resistance_aware`, and is judged again at global route and after detailed routing, where the latest flip-flop and the setup slack must hold up as they did in the release build.
+The ECO and the closure stage were running on this routed database when this record was written; the flat checks and the sign-off run have not run on it. The flow change is not committed. The next run gives the global-route stage the fitted per-layer capacitance with set_layer_rc, keeps `-resistance_aware`, and is judged again at global route and after detailed routing, where the latest flip-flop and the setup slack must hold up as they did in the release build. It started at four threads in another experiment clone while this record was written.
