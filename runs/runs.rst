@@ -324,5 +324,5 @@ Each row is one run of the flow, named by its make target and the first eight di
      - -4.7 ps at global routing, -12.4 ps extracted after detailed routing
      - 0
      - 1 router violation
-     - 3 clock-tree pins over 60 ps at global routing against 98, 19 after detailed routing against 111; latest flip-flop 619.3 ps after detailed routing; the global-route estimate underrates M5 to M7 capacitance by 21 to 47%
+     - 3 clock-tree pins over 60 ps at global routing against 98, 19 after detailed routing against 111; latest flip-flop 619.3 ps after detailed routing; the global-route estimate underrates M6 and M7 capacitance by 22 and 47%
      - vmm_resistance_aware.rst

@@ -131,7 +131,12 @@ vmm-route went on in the same clone at eight threads. Figures from the stage's r
      - 87 of 9,922, 126.4 ps
      - 19 of 9,826, 85.6 ps at clkbuf_2_0__f_u_row_buffers.buffers[0].srams[3].digit_clk/A
 
-Detailed routing came nearly clean by itself, and the slow clock pins fell to a sixth of the release build's; 14 of the 19 are inputs of delay-chain cells (clkdelay_*/A). Timing did not follow global route: the flip-flops' latest arrival rose by 32.5 ps from the global-route figure (586.8 to 619.3 ps), against 1.1 ps in the release build and 14.5 ps in A, and the worst setup path (-44.9 ps, u_sequencer.op_limb_top[5]_reg to u_sequencer.slot_access[1]_reg) is launched at 603.2 ps and captured at 569.2 ps after the pessimism removal: a skew of 34 ps between two sequencer registers that global-route parasitics had put within the tree's 25 ps. An analysis session read that launch register's clock path twice at SS, on the global-route database with its global-route parasitics and on the routed database with its SPEF: the same 22 buffers, the register's clock pin at 584.3 ps against 603.2 ps. Every stage of the tree is 1 to 4 ps slower after extraction, and the load capacitance along the path sums to 148.0 fF extracted against 123.7 fF estimated, 20% more (clkdelay_2 15.7 against 10.9 fF, clkbuf_0_clk_regs 21.0 against 16.8 fF, clkbuf_1_0_1_clk_regs 28.3 against 25.0 fF). Resistance is not the gap: the platform's via resistances (8 to 17 ohm a cut) add about 75 ohm to a stack from M6 to a pin, under a picosecond at these loads. The global router's estimate takes the platform's per-layer capacitance (0.176 fF/um on M6 and 0.147 on M7, less than the 0.189 of M4). Where the release build's tree ran, mostly on M2 to M5, its latest flip-flop moved by 1.1 ps from global route to extraction. A fit over the routed database measured that gap layer by layer. The routed DEF's wire lengths by layer (every net with 5 um or more of wire) were set against each net's total capacitance in the routed SPEF, by least squares without a constant term:
+Detailed routing came nearly clean by itself, and the slow clock pins fell to a sixth of the release build's; 14 of the 19 are inputs of delay-chain cells (clkdelay_*/A). Timing did not follow global route: the flip-flops' latest arrival rose by 32.5 ps from the global-route figure (586.8 to 619.3 ps), against 1.1 ps in the release build and 14.5 ps in A, and the worst setup path (-44.9 ps, u_sequencer.op_limb_top[5]_reg to u_sequencer.slot_access[1]_reg) is launched at 603.2 ps and captured at 569.2 ps after the pessimism removal: a skew of 34 ps between two sequencer registers that global-route parasitics had put within the tree's 25 ps. An analysis session read that launch register's clock path twice at SS, on the global-route database with its global-route parasitics and on the routed database with its SPEF: the same 22 buffers, the register's clock pin at 584.3 ps against 603.2 ps. Every stage of the tree is 1 to 4 ps slower after extraction, and the load capacitance along the path sums to 148.0 fF extracted against 123.7 fF estimated, 20% more (clkdelay_2 15.7 against 10.9 fF, clkbuf_0_clk_regs 21.0 against 16.8 fF, clkbuf_1_0_1_clk_regs 28.3 against 25.0 fF). Resistance is not the gap: the platform's via resistances (8 to 17 ohm a cut) add about 75 ohm to a stack from M6 to a pin, under a picosecond at these loads. The global router's estimate takes the platform's per-layer capacitance (0.176 fF/um on M6 and 0.147 on M7, less than the 0.189 of M4). Where the release build's tree ran, mostly on M2 to M5, its latest flip-flop moved by 1.1 ps from global route to extraction. A fit over the routed database measured that gap layer by layer. scripts/fit_layer_cap sets the wire lengths by layer in the routed DEF (written from routed.odb; every net with 5 um or more of wire) against each net's total capacitance in the routed SPEF, by least squares without a constant term:
+
+::
+
+    scripts/fit_layer_cap routed.def build/vmm/routed.spef \
+      --estimate M2=0.1845,M3=0.1540,M4=0.1894,M5=0.1716,M6=0.1761,M7=0.1470
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +155,21 @@ Detailed routing came nearly clean by itself, and the slow clock pins fell to a 
      - 0.172
      - 0.176
      - 0.147
-   * - extracted, fitted over 10,761 signal nets
+   * - extracted, fitted over 12,738 signal nets
+     - 0.159
+     - 0.141
+     - 0.202
+     - 0.172
+     - 0.216
+     - 0.216
+   * - extracted, fitted over 729 clock nets
+     - 0.206
+     - 0.096
+     - 0.241
+     - 0.237
+     - 0.230
+     - 0.195
+   * - first fit, over 10,761 signal nets (an earlier script that matched fewer names); used in the next run
      - 0.157
      - 0.156
      - 0.203
@@ -158,7 +177,7 @@ Detailed routing came nearly clean by itself, and the slow clock pins fell to a 
      - 0.214
      - 0.216
 
-Summed over those nets, the extracted capacitance is 1.13 times the estimate; over the 310 clock nets whose names matched between the two files, 1.18 times (that fit, on fewer nets, is rougher: 0.224 fF/um on M6 and 0.173 on M7). The estimate is 15% high on M2, about right on M3, and low on every upper layer: by 21% on M5, 22% on M6 and 47% on M7. A router that prefers the low-resistance upper layers therefore moves wire to exactly the layers whose capacitance the stage underrates, and the tree that the stage balanced and the paths that it repaired come out slower once extracted. The release build's tree, on M2 to M5, saw errors of both signs that largely cancelled.
+Summed over the signal nets, the extracted capacitance is 1.105 times the estimate, over the clock nets 1.249 times. Both signal fits agree that the estimate is 14 to 15% high on M2, 7% low on M4, 22% low on M6 and 47% low on M7; on M3 and M5 the two fits differ by 0.015 and 0.036 fF/um with the set of nets, so those layers' figures are uncertain to about that much. A router that prefers the low-resistance upper layers therefore moves wire to exactly the layers whose capacitance the stage underrates, and the tree that the stage balanced and the paths that it repaired come out slower once extracted. The release build's tree, mostly on M2 to M5, met errors of both signs.
 
 With those fitted capacitances given to the estimate (set_layer_rc on M2 to M7, the platform's resistance kept), the same analysis session on the global-route database put the launch register's clock pin at 607.3 ps, against 603.2 ps extracted and 584.3 ps with the platform's figures; the tree nets' capacitances along the path came within 1.7 fF of the extracted ones. (Given with -capacitance alone, set_layer_rc also zeroes the layer's resistance: that first probe read 580.8 ps.)
 
