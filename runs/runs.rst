@@ -326,3 +326,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 1 router violation
      - 3 clock-tree pins over 60 ps at global routing against 98, 19 after detailed routing against 111; latest flip-flop 619.3 ps after detailed routing; the global-route estimate underrates M6 and M7 capacitance by 22 and 47%
      - vmm_resistance_aware.rst
+   * - vmm-groute with resistance-aware routing and the fitted wire capacitance (experiment clone, four threads; not in the flow)
+     - not committed, on ed20f6b
+     - global routing, stopped in repair_design by GRT-0183
+     - -38.0 ps at global routing after the tree's rebalance
+     - -184.1 ps at global routing after the tree's rebalance
+     - -51.3 ps at global routing before repair
+     - 0 at the first route
+     - not routed
+     - latest flip-flop 609.7 ps after the first route, 586.6 ps after the rebalance
+     - vmm_resistance_aware.rst

@@ -181,7 +181,30 @@ Summed over the signal nets, the extracted capacitance is 1.105 times the estima
 
 With those fitted capacitances given to the estimate (set_layer_rc on M2 to M7, the platform's resistance kept), the same analysis session on the global-route database put the launch register's clock pin at 607.3 ps, against 603.2 ps extracted and 584.3 ps with the platform's figures; the tree nets' capacitances along the path came within 1.7 fF of the extracted ones. (Given with -capacitance alone, set_layer_rc also zeroes the layer's resistance: that first probe read 580.8 ps.)
 
+With the fitted capacitance at global route
+-------------------------------------------
+
+vmm-groute ran again at four threads in a second clone from the same tree (vmm-cts unchanged), with the same change and, after the stage reads its constraints, the first fit's capacitance a micron on M2 to M7 (0.157, 0.156, 0.203, 0.208, 0.214 and 0.216 fF/um; the platform's resistance kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - resistance-aware, platform estimate
+     - resistance-aware, fitted capacitance
+   * - after the first route: setup at SS, hold at FF, latest flip-flop at SS
+     - -0.3 ps, -44.7 ps, 589.4 ps
+     - -8.3 ps, -43.6 ps, 609.7 ps
+   * - after the tree's rebalance: setup at SS, latest flip-flop, flip-flop skew at SS
+     - +8.6 ps, 586.8 ps, 25.0 ps
+     - -38.0 ps, 586.6 ps, 27.5 ps
+   * - tiles' clock pins at SS after the rebalance
+     - 563.6 to 577.4 ps
+     - 564.9 to 582.7 ps
+
+The first route now predicts the late flip-flops that the first run met only after detailed routing (609.7 ps here, 619.3 ps extracted there), and the rebalance brings them back under the limit on the heavier wires. The stage then stopped in its repair, 1,259 s in: repair_design's incremental global route ended with GRT-0183, heap underflow during 3D maze routing on the signal net net11611. Nothing after the rebalance was measured. The crash is the router's; it has not been reproduced alone or worked round yet.
+
 Where it stands
 ---------------
 
-The ECO and the closure stage were running on this routed database when this record was written; the flat checks and the sign-off run have not run on it. The flow change is not committed. The next run gives the global-route stage the fitted per-layer capacitance with set_layer_rc, keeps `-resistance_aware`, and is judged again at global route and after detailed routing, where the latest flip-flop and the setup slack must hold up as they did in the release build. It started at four threads in another experiment clone while this record was written.
+On the first run's routed database the ECO was still running when this record was written (after its trim, setup -44.9 ps and hold -9.4 ps at FF; its incremental detailed route had come to 6 violations and was laying 9 nets again), and the closure, the flat checks and the sign-off run had not run on it. The flow change is not committed: the committed flow is still the release 1.2 build's. The next steps are to find what stops repair_design's incremental route in the second run (the net, and whether the clock nets' rules or the changed capacitance bring it about), to finish that run to detailed routing, and to compare its latest flip-flop and setup after extraction with the global-route figures above.
