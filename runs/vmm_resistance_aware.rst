@@ -34,10 +34,10 @@ An analysis session read the global-route database of the fifth attempt's versio
 
 With the flag, the clock range no longer matters here: both ranges put the gated nets on M6 and M7 and leave the same 17 pins over. Global routing kept no overflow.
 
-The flow's change
------------------
+The change tried
+----------------
 
-Every call of global_route in the top's global-route stage (flow/vmm/groute.tcl), in the post-route ECO (flow/vmm/eco.tcl) and in the closure stage (flow/vmm/closure.tcl) passes `-resistance_aware`; the layer ranges stay as they were (signals on M2 to M7, the clock on M4 to M7). The tile's flow is unchanged.
+In the experiment clones (not in the committed flow), every call of global_route in the top's global-route stage (flow/vmm/groute.tcl), in the post-route ECO (flow/vmm/eco.tcl) and in the closure stage (flow/vmm/closure.tcl) passes `-resistance_aware`; the layer ranges stay as they were (signals on M2 to M7, the clock on M4 to M7). The tile's flow is unchanged.
 
 At global route
 ---------------
