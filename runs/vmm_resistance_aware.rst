@@ -207,4 +207,4 @@ The first route now predicts the late flip-flops that the first run met only aft
 Where it stands
 ---------------
 
-On the first run's routed database the ECO was still running when this record was written (after its trim, setup -44.9 ps and hold -9.4 ps at FF; its incremental detailed route had come to 6 violations and was laying 9 nets again), and the closure, the flat checks and the sign-off run had not run on it. The flow change is not committed: the committed flow is still the release 1.2 build's. The next steps are to find what stops repair_design's incremental route in the second run (the net, and whether the clock nets' rules or the changed capacitance bring it about), to finish that run to detailed routing, and to compare its latest flip-flop and setup after extraction with the global-route figures above.
+On the first run's routed database the ECO was still running when this record was written (after its trim, setup -44.9 ps and hold -9.4 ps at FF; its incremental detailed route left 6 violations, a route of the whole routed database again left 2, and it was laying the wires of the 3 nets that they name again, 2 h 25 min into the stage), and the closure, the flat checks and the sign-off run had not run on it. The flow change is not committed: the committed flow is still the release 1.2 build's. The next steps are to find what stops repair_design's incremental route in the second run (the net, and whether the clock nets' rules or the changed capacitance bring it about), to finish that run to detailed routing, and to compare its latest flip-flop and setup after extraction with the global-route figures above.
