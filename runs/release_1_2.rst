@@ -106,3 +106,15 @@ These are the closed top's figures of runs/vmm_closure.rst, and both misses stan
 Compared with the closure clone's hand-off, every report, SDC, Liberty, LEF and netlist under build/handoff is the same bytes, the six SPEF files differ only in their *DATE line, and the two GDS files in their header's time stamp.
 
 The hand-off's manifest names the commit b708e09-dirty. The top's placement recipe in the Makefile copied the placement picture that it had just drawn over the committed runs/vmm_place.png, which came out the same size with other bytes, and the manifest counts any changed tracked file; runs/handoff.rst had noted the same at release 1.0. No stage input changed. The copy is taken out of the Makefile after this release, so that a build writes nothing that is committed.
+
+The sign-off command at version 1.6d
+------------------------------------
+
+The installed `signoff` command was later replaced by version 1.6d. Both levels' runs were repeated with it on the release 1.2 databases (the closure clone's build, whose databases are the same bytes as the release build's), each with --release, four jobs and a folder of its own, side by side::
+
+    signoff run signoff/lane.toml --release -j 4 --out <folder>    (about 10 minutes)
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/vmm.toml --release -j 4 --out <folder>     (about 51 minutes)
+    SIGNOFF PASS vmm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With --release, the lock check runs on both levels and the levels check on the top; every other check passed as before, and the figures match runs/signoff.csv. The top's figures: setup +8.9 ps and hold +1.5 ps, 114.68 mW, 631,900 um of wire. The tile views were written one corner to a session, as the command's notes now ask (flow/lane/abstract.tcl, one CORNER per process).

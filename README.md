@@ -32,14 +32,14 @@ All figures come from the release 1.2 build at commit b708e09 (runs/release_1_2.
 | scan shift through all nine chains of the top | pass | pass, step of 1,247 s | make vmm-scan-shift in make signoff (release 1.2 build) |
 | lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) |
 | lane static IR drop | 0.5% | VDD 0.32%, VSS 0.24% | signoff lane (whole) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release | signoff lane (whole and --release) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release; 28 with --release under the command's version 1.6d | signoff lane (whole and --release) |
 | top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +8.9 ps, hold +1.5 ps; flat across the tiles: setup +8.9 ps and hold +2.3 ps at SS func, hold +1.0 ps at FF func and +3.3 ps at FF shift | signoff vmm (whole), scripts/sta_checks |
 | top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 61 violations at SRAM 3's east edge, 0 after the ECO and after each of the closure's two routes; sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute, vmm-route, vmm-eco, vmm-closure, signoff vmm (whole) |
 | top slew, capacitance and fanout | within the Liberty and tile limits | 0 pins over at SS, TT and FF; worst at SS lanes[5].u_lane/bcast_limb[36], 74.7 ps against the tile view's 80 ps; capacitance passes | signoff vmm (whole) |
 | top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 0.92%, VSS 1.38% at the SRAM of lane 0 | signoff vmm (whole) |
 | top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in make signoff of the release 1.2 build and with --release on it; 28 with --record on the same database in the closure clone | signoff vmm (whole, --record, --release) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in make signoff of the release 1.2 build and with --release on it; 28 with --record on the same database in the closure clone; 30 with --release under the command's version 1.6d | signoff vmm (whole, --record, --release) |
 
 Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
 
