@@ -318,7 +318,7 @@ Each row is one run of the flow, named by its make target and the first eight di
      - vmm_clock_layers.rst
    * - vmm-groute 049a6d22 and vmm-route with resistance-aware global routing (experiment clone; not in the flow)
      - not committed, on d444429
-     - detailed routing; ECO and closure running
+     - ECO, stopped at the end of a session 2 h 25 min in (2 violations left) and not run again
      - +17.2 ps at global routing, -44.9 ps extracted after detailed routing
      - 0 at global routing
      - -4.7 ps at global routing, -12.4 ps extracted after detailed routing

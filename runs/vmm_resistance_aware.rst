@@ -207,4 +207,22 @@ The first route now predicts the late flip-flops that the first run met only aft
 Where it stands
 ---------------
 
-On the first run's routed database the ECO was still running when this record was written (after its trim, setup -44.9 ps and hold -9.4 ps at FF; its incremental detailed route left 6 violations, a route of the whole routed database again left 2, and it was laying the wires of the 3 nets that they name again, 2 h 25 min into the stage), and the closure, the flat checks and the sign-off run had not run on it. The flow change is not committed: the committed flow is still the release 1.2 build's. The next steps are to find what stops repair_design's incremental route in the second run (the net, and whether the clock nets' rules or the changed capacitance bring it about), to finish that run to detailed routing, and to compare its latest flip-flop and setup after extraction with the global-route figures above.
+The first run's ECO stopped when the machine's session ended, 2 h 25 min into the stage, while it laid again the wires of the 3 nets that its last 2 violations named; it has not been run again. What it had measured by then, on the extracted wires (build/vmm/eco_timing.txt of that clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - the first run's ECO
+     - figure
+   * - after detailed routing: setup at SS, hold at FF
+     - -44.9 ps, -12.4 ps
+   * - after the clock trim (74 buffers changed flavour in 516 rounds): port registers outside the window
+     - 368 at SS (566 to 594 ps), 375 at FF (262.5 to 290.5 ps), against 221 and 63 after the whole ECO of the release build
+   * - after the trim: latest flip-flop at SS, flip-flop skew at SS and FF
+     - 592.3 ps, 46.1 ps and 28.8 ps
+   * - after the hold trim by flavour: setup at SS, hold at FF
+     - -44.9 ps, -9.4 ps
+   * - hold buffers inserted by the ECO
+     - 2,047 (986 from ports, 479 other top paths, 297 tile to top, 240 scan across groups, 44 SRAM outputs, 1 other scan)
+
+So on this run the trim brings the late flip-flops under 595 ps only by moving the port registers out of both windows, and setup stays 45 ps short: the tree was balanced on wires that the estimate made too light. The run is not finished and not kept. The second run (fitted capacitance) stopped in repair_design with GRT-0183 as above and has not been run again either. The committed flow is still the release 1.2 build's.
