@@ -336,3 +336,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - not routed
      - latest flip-flop 609.7 ps after the first route, 586.6 ps after the rebalance
      - vmm_resistance_aware.rst
+   * - vmm-route's closure stage with repair of every clock-network pin, three trials on the release 1.2 build's ECO database (experiment clone; not in the flow)
+     - not committed, on 3582a73
+     - closure, first round routed and extracted (second and third trials); the first trial stopped in its route
+     - -6.1 ps (repeaters ahead of the loads), -44.4 ps (repeaters in place of heads)
+     - -6.1 ps, -160.2 ps
+     - -39.2 ps, -59.8 ps at FF
+     - not measured
+     - 0 router violations after each first round
+     - clock-network pins over 60 ps at SS 26 and 35 against 104; latest flip-flop 653.4 and 683.7 ps against 591.1 ps; not kept
+     - vmm_clock_repeaters.rst
