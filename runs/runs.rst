@@ -336,6 +336,16 @@ Each row is one run of the flow, named by its make target and the first eight di
      - not routed
      - latest flip-flop 609.7 ps after the first route, 586.6 ps after the rebalance
      - vmm_resistance_aware.rst
+   * - vmm-groute 6ffcf59c and vmm-route with resistance-aware routing, the fitted wire capacitance and repair's routes without the flag (experiment clone; not in the flow)
+     - not committed, on ed20f6b
+     - ECO, 0 router violations; closure running
+     - +2.1 ps at global routing, -33.9 ps extracted after detailed routing, +6.5 ps after the ECO
+     - 0 at global routing and after the ECO
+     - +0.9 ps at global routing, -4.8 ps extracted after detailed routing, +2.4 ps after the ECO
+     - 0
+     - 6 router violations after detailed routing, 0 after the ECO
+     - 14 clock-tree pins over 60 ps at global routing against 98, 21 at SS after detailed routing and after the ECO against 111 and 104; latest flip-flop 586.6, 585.3 and 590.8 ps; 1,748 hold buffers
+     - vmm_resistance_aware.rst
    * - vmm-route's closure stage with repair of every clock-network pin, three trials on the release 1.2 build's ECO database (experiment clone; not in the flow)
      - not committed, on 3582a73
      - closure, first round routed and extracted (second and third trials); the first trial stopped in its route

@@ -202,10 +202,92 @@ vmm-groute ran again at four threads in a second clone from the same tree (vmm-c
      - 563.6 to 577.4 ps
      - 564.9 to 582.7 ps
 
-The first route now predicts the late flip-flops that the first run met only after detailed routing (609.7 ps here, 619.3 ps extracted there), and the rebalance brings them back under the limit on the heavier wires. The stage then stopped in its repair, 1,259 s in: repair_design's incremental global route ended with GRT-0183, heap underflow during 3D maze routing on the signal net net11611. Nothing after the rebalance was measured. The crash is the router's; it has not been reproduced alone or worked round yet.
+The first route now predicts the late flip-flops that the first run met only after detailed routing (609.7 ps here, 619.3 ps extracted there), and the rebalance brings them back under the limit on the heavier wires. The stage then stopped in its repair, 1,259 s in: repair_design's incremental global route ended with GRT-0183, heap underflow during 3D maze routing on the signal net net11611. Nothing after the rebalance was measured in that run.
 
-Where it stands
----------------
+Repair round the router's errors
+--------------------------------
+
+Three more runs of the same stage, at eight threads, changed only the repair that follows the scan chains' reordering:
+
+1. repair_design on placement parasitics, so that it runs no incremental route of its own: it inserted 298 buffers on 177 nets, and the legalisation after it stopped with signal 11 in grt::GlobalRouter::addDirtyNet (1,079 s). The incremental router had been started after repair made those nets, so the moves of the new buffers reached it for nets that it had never seen.
+2. The incremental router started ahead of repair_design: repair and its legalisation passed, and repair_timing's hold repair stopped with GRT-0183 on net12334 (1,435 s).
+3. As 2, with the incremental routes of the repair phase (repair_design, repair_timing and the legalisation after them) run without -resistance_aware. The clock's wires are not laid again in that phase, so they keep the resistance-aware layers of the earlier routes. The stage passed (vmm-groute 6ffcf59c, 2,090 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route, after repair
+     - release 1.2 build
+     - resistance-aware, platform estimate (049a6d22)
+     - resistance-aware, fitted capacitance (6ffcf59c)
+   * - setup at SS, hold at FF
+     - +10.4 ps, -7.8 ps
+     - +17.2 ps, -4.7 ps
+     - +2.1 ps, +0.9 ps
+   * - clock-tree pins over 60 ps at SS or FF, worst
+     - 98, 136.2 ps
+     - 3, 65.4 ps
+     - 14, 67.5 ps at clkdelay_35/A
+   * - flip-flops at SS: earliest to latest, skew
+     - 545.5 to 593.5 ps
+     - 561.7 to 586.8 ps, 25.0 ps
+     - 559.1 to 586.6 ps, 27.5 ps
+   * - tiles' clock pins at SS
+     - 572.9 to 591.3 ps
+     - 563.6 to 577.4 ps
+     - 564.9 to 582.7 ps
+   * - port registers outside 565 to 595 ps at SS; range at FF
+     - 50; 280.2 to 312.1 ps
+     - 7; 280.3 to 302.2 ps
+     - 20; 280.9 to 299.8 ps
+   * - hold buffers (from ports, other top paths, tile to top, scan across groups, SRAM outputs, others)
+     - 1,803 (882, 396, 270, 229, 21, 5)
+     - 2,026 (977, 475, 297, 232, 44, 1)
+     - 1,734 (914, 464, 178, 148, 29, 1)
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+The heavier estimate leaves more slow clock pins than the platform's (14 against 3; the ten that the report lists are heads of delay chains, at 64.1 to 67.5 ps), while the tree's arrivals stay within a few picoseconds of the first run's, and hold repair needs fewer buffers than in either build.
+
+After detailed routing, fitted capacitance
+------------------------------------------
+
+vmm-route went on in the same clone at eight threads (3,154 s; 6 violations left). From the stage's report on the extracted wires, and the analysis session of the slow clock pins on the routed database (its SPEF, the tiles' slow views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after detailed routing, extracted
+     - release 1.2 build
+     - resistance-aware, platform estimate
+     - resistance-aware, fitted capacitance
+   * - violations left by the router
+     - 61
+     - 1
+     - 6
+   * - setup at SS, hold at FF
+     - -19.0 ps, -10.7 ps
+     - -44.9 ps, -12.4 ps
+     - -33.9 ps, -4.8 ps
+   * - flip-flops at SS: earliest to latest, skew
+     - 525.5 to 594.6 ps, 69.1 ps
+     - 558.3 to 619.3 ps, 61.0 ps
+     - 535.1 to 585.3 ps, 50.2 ps
+   * - tiles' clock pins at SS
+     - 566.3 to 587.6 ps
+     - 571.8 to 592.3 ps
+     - 566.0 to 587.3 ps
+   * - clock-network input pins over 60 ps at SS, worst
+     - 111, 144.2 ps
+     - 19, 85.6 ps
+     - 21 on 4 nets, 72.2 ps at clkdelay_35/A
+
+With the estimate fitted, the latest flip-flop moved by 1.3 ps from global route to extraction (586.6 to 585.3 ps), against 32.5 ps with the platform's estimate. The slow pins left are 13 heads of delay chains on delaynet_4_clk and delaynet_1_clk (drivers 68 and 77 um from their farthest head), 5 registers on one leaf under SRAM 3's first row-buffer gate (64.7 ps at the worst) and 3 heads under row buffer 3's gate for SRAM 0. Setup did not follow global route: the worst path (-33.9 ps) runs from u_sequencer.slot_row_select[0]_reg through the SRAM address logic into lanes[1].u_sram.data_q[1]_reg, whose clock arrives at 500.4 ps after the early derate, among the flip-flops that detailed routing made earlier (the earliest moved from 559.1 to 535.1 ps).
+
+The first run's ECO
+-------------------
 
 The first run's ECO stopped when the machine's session ended, 2 h 25 min into the stage, while it laid again the wires of the 3 nets that its last 2 violations named; it has not been run again. What it had measured by then, on the extracted wires (build/vmm/eco_timing.txt of that clone):
 
@@ -222,7 +304,40 @@ The first run's ECO stopped when the machine's session ended, 2 h 25 min into th
      - 592.3 ps, 46.1 ps and 28.8 ps
    * - after the hold trim by flavour: setup at SS, hold at FF
      - -44.9 ps, -9.4 ps
-   * - hold buffers inserted by the ECO
+   * - hold buffers in the design after the ECO's hold repair (2,026 at global route)
      - 2,047 (986 from ports, 479 other top paths, 297 tile to top, 240 scan across groups, 44 SRAM outputs, 1 other scan)
 
-So on this run the trim brings the late flip-flops under 595 ps only by moving the port registers out of both windows, and setup stays 45 ps short: the tree was balanced on wires that the estimate made too light. The run is not finished and not kept. The second run (fitted capacitance) stopped in repair_design with GRT-0183 as above and has not been run again either. The committed flow is still the release 1.2 build's.
+So on this run the trim brings the late flip-flops under 595 ps only by moving the port registers out of both windows, and setup stays 45 ps short: the tree was balanced on wires that the estimate made too light. The run is not finished and not kept.
+
+The ECO with the fitted capacitance
+-----------------------------------
+
+The third fitted-capacitance run's ECO (flow/vmm/eco.tcl with -resistance_aware on its incremental routes, as in the first run) ended in 4,261 s against the release build's 7,405 s. From its report (build/vmm/eco_timing.txt of that clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO, extracted
+     - release 1.2 build
+     - resistance-aware, fitted capacitance
+   * - after the clock trim: buffers changed, rounds
+     - 68, 565
+     - 63, 221
+   * - after the trim: port registers outside 566 to 594 ps at SS, outside 262.5 to 290.5 ps at FF
+     - 321, 446
+     - 156, 137
+   * - the ECO's first route: nets routed again, violations left; then setup at SS, hold at FF
+     - 136, 0 (after the wires of one net were laid again); +7.5 ps, -10.6 ps
+     - 197, 0; -7.6 ps, -3.2 ps
+   * - final: setup at SS, hold at FF
+     - +7.5 ps, +2.1 ps
+     - +6.5 ps, +2.4 ps
+   * - final: flip-flops at SS, earliest to latest, skew
+     - 541.5 to 591.1 ps, 49.7 ps
+     - 550.3 to 590.8 ps, 40.5 ps
+   * - final: tiles' clock pins at SS
+     - 565.9 to 588.9 ps
+     - 565.9 to 586.9 ps
+   * - hold buffers in the design after the ECO's hold repair
+     - 1,833
+     - 1,748
