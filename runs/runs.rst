@@ -338,7 +338,7 @@ Each row is one run of the flow, named by its make target and the first eight di
      - vmm_resistance_aware.rst
    * - vmm-groute 6ffcf59c and vmm-route with resistance-aware routing, the fitted wire capacitance and repair's routes without the flag (experiment clone; not in the flow)
      - not committed, on ed20f6b
-     - ECO, 0 router violations; closure running
+     - ECO, 0 router violations; closure not run to the end
      - +2.1 ps at global routing, -33.9 ps extracted after detailed routing, +6.5 ps after the ECO
      - 0 at global routing and after the ECO
      - +0.9 ps at global routing, -4.8 ps extracted after detailed routing, +2.4 ps after the ECO

@@ -341,3 +341,8 @@ The third fitted-capacitance run's ECO (flow/vmm/eco.tcl with -resistance_aware 
    * - hold buffers in the design after the ECO's hold repair
      - 1,833
      - 1,748
+
+Where it stands
+---------------
+
+The ECO's database of the third fitted-capacitance run is the best clock of the routed tops so far: 21 clock-network pins over 60 ps at SS (worst 72.7 ps at clkdelay_35/A) against 104 on the release build's ECO database, with setup, hold and the latest flip-flop within a picosecond of that build's. Of the 21, 13 are heads of delay chains on delaynet_4_clk and delaynet_1_clk, whose BUFx12 drivers already put out 56 to 57 ps before the wire, and 3 more heads under row buffer 3's gate for SRAM 0; the closure stage, which moves clock leaf drivers only, moved the driver of the 5 register pins under row buffer 0's gate for SRAM 3 (longest wire 35.0 to 19.7 um). Its first route left 14 violations, and the route of the 17 nets that they named was still running when this record was last changed, so the closed top, its flat checks and its sign-off are not measured, and the change is not in the flow. The delay-chain heads would need their source nets split at the tree, so that no driver feeds heads more than about 50 um away.

@@ -8,7 +8,7 @@ The planned size is corrected from the first estimate: each lane synthesizes to 
 
 Release 1.2 is commit b708e09. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone of that commit with build/ empty (runs/release_1_2.rst), and every database came out byte for byte as the closed top's. The closed top is the sixth routed top (a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own, runs/vmm_sixth_route.rst) with a closure stage on the extracted wires after the ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. Release 1.1 (commit 068b027, runs/release_1_1.rst) built the sixth top without the closure stage, and release 1.0 (commit 1bc68cb, runs/release_1_0.rst) the fourth top.
 
-The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks and the top with 29, in make signoff and again with `signoff run --release`. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished, and a run with the estimate corrected from the extracted wires (scripts/fit_layer_cap) stopped at global route on a router error (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks and the top with 29, in make signoff and again with `signoff run --release`. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished. A second run with the estimate corrected from the extracted wires (scripts/fit_layer_cap), and with repair's incremental routes at global route run without the flag to avoid the router's errors, ended its ECO with 0 router violations, setup +6.5 ps, hold +2.4 ps and the latest flip-flop at 590.8 ps, and with 21 clock-network pins over 60 ps at SS on that database against 104 on the release build's; its closure stage and sign-off have not been run to the end, so it is not in the flow (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
