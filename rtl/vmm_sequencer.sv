@@ -165,6 +165,11 @@ module vmm_sequencer
   logic [6:0]  op_limb_top;
   logic [7:0]  op_last_window;
   logic        take;
+  logic        take_mul;
+  logic        take_other;
+  logic [7:0]  take_last_window;
+  logic        take_beyond;
+  logic        take_work;
   logic [3:0]  opcode;
   logic [1:0]  op_context;
   logic        op_first;
@@ -482,15 +487,24 @@ module vmm_sequencer
     return load || read || state || norm;
   endfunction
 
+  assign take_mul = issue_op[31:28] == OPCODE_MUL && cfg_ctx_enable[issue_op[27:26]] && issue_op[24:23] == 2'd0 &&
+                    issue_op[15:0] == 16'd0 && issue_op[22:16] >= 7'd2 && issue_op[22:16] <= 7'd80;
+  assign take_other = legal_other(issue_op, cfg_ctx_enable, cfg_save_access, cfg_operand_read);
+  assign take_last_window = {issue_op[22:16], 1'b0} + 8'd6;
+
+  // an op that does nothing (NOP, illegal op, pass after the last) keeps
+  // issue_ready high; the window is the one that the op register will see
+  assign take_beyond = advance_now ? window_1 > take_last_window : window > take_last_window;
+  assign take_work = take && (take_other || (take_mul && (issue_op[25] || !take_beyond)));
+
   always_ff @(posedge clk) begin
     if (take) begin
       op <= issue_op[31:16];
-      op_mul <= issue_op[31:28] == OPCODE_MUL && cfg_ctx_enable[issue_op[27:26]] && issue_op[24:23] == 2'd0 &&
-                issue_op[15:0] == 16'd0 && issue_op[22:16] >= 7'd2 && issue_op[22:16] <= 7'd80;
+      op_mul <= take_mul;
       op_continues <= issue_op == {OPCODE_MUL, context_index, 3'd0, limbs, 16'd0} && cfg_ctx_enable[context_index];
-      op_other <= legal_other(issue_op, cfg_ctx_enable, cfg_save_access, cfg_operand_read);
+      op_other <= take_other;
       op_limb_top <= issue_op[22:16] - 7'd1;
-      op_last_window <= {issue_op[22:16], 1'b0} + 8'd6;
+      op_last_window <= take_last_window;
     end
   end
 
@@ -855,7 +869,7 @@ module vmm_sequencer
     if (rst) begin
       issue_ready <= 1'b0;
     end else begin
-      issue_ready <= !take && (!running_next || finish_ahead);
+      issue_ready <= !take_work && (!running_next || finish_ahead);
     end
   end
 
