@@ -80,7 +80,7 @@ The architecture was reviewed before design work against the requirements alone,
    * - 14
      - At power-up both resets are asserted together, and the clk side leaves its reset about 20 ns before the ring reset has cleared the request flip-flop. A request that powers up set, with a random transfer register, was taken as a configuration, so every context could come up disabled. Found in the four-state reset simulation with the ring side started in that state.
      - moderate
-     - The clk side takes no request while ring_rst_n is low or in the two clk cycles after it rises, through a synchronizer of its own.
+     - The clk side takes no request from the third clk edge after ring_rst_n falls until the third clk edge after it rises, through a synchronizer of its own. ring_rst_n stays low for at least 4 ring_clk cycles, so the request falls about 10 ns before the rise, against the 1,111 ps bound on its path.
      - Ring unit test with both resets, and the testbench run that starts both resets together from a random state.
    * - 15
      - The two windows of row 11 do not agree under one tree. On the closed top the tiles' flip-flops arrive at a mean of 568.0 ps at SS and 294.4 ps at FF, a ratio of 0.518. A port register whose clock scales between the corners like theirs lies inside 565 to 595 ps at SS and inside 264.4 to 294.4 ps at FF only if it arrives between 565 and 568 ps at SS. The port registers' own ratios run from 0.491 to 0.537 (mean 0.510, which allows 565 to 577.6 ps), and their leaf groups spread over 550.3 to 587.2 ps at SS, so 214 lie outside the window at SS and 62 at FF.

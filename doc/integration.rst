@@ -192,7 +192,7 @@ Clocks
      - 300 ps
      - 8 ps
 
-ring_clk is asynchronous to clk. The two domains meet only at the configuration handshake, whose request and acknowledge each pass a two-flip-flop synchronizer and are bounded by one clk period without clock latency.
+ring_clk is asynchronous to clk. The two domains meet only at the configuration handshake, whose request and acknowledge each pass a two-flip-flop synchronizer and are bounded by one clk period without clock latency. Either clock may run slower than its func period, in any ratio. The 10 ring_clk cycles of an update need clk no slower than ring_clk.
 
 The port budgets count from the clock's mean arrival at the block's registers, which the project's constraints take at the one register nearest that mean. The port registers are the top's flip-flops on the paths from the input ports and to the output ports. A neighbour's budgets hold when it clocks its own registers at the arrival of these port registers. The specification (Clocks and resets) holds them between 565 and 595 ps at SS, and at FF within 30 ps below the latency that the same tree gives the tiles' flip-flops there. The vector register file on the same spine is clocked at 595 ps at SS.
 
@@ -369,7 +369,7 @@ rst_n resets the clk side and ring_rst_n the ring side. Both are asynchronous at
      - issue_ready and opnd_ready are 1 from the third clk edge, and an op offered at once is taken at the fourth
    * - ring_rst_n
      - low
-     - 3 ring_clk cycles
+     - 4 ring_clk cycles
      - ring_in is taken from the third ring_clk edge
 
 Both resets must be asserted at power-up. The tiles get a registered reset, rst, from the top.

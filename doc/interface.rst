@@ -259,7 +259,7 @@ Where requests meet
 Configuration ring
 ------------------
 
-The ring carries bytes from block to block on ring_clk. A byte with bit 7 = 0 is a data byte. It shifts its seven low bits into the block's configuration register, and the seven bits that fall out leave on ring_out as a data byte in the next cycle. A byte with bit 7 = 1 is a command. It leaves on ring_out unchanged in the next cycle and does not move the configuration register. Command 0x80 is idle, and command 0x81 is update. Other commands are passed on and ignored. After a ring reset ring_out carries idle, and the configuration register holds the clk side's reset values (0x2F). An update that has to wait copies the configuration register as it stands when the update is carried out.
+The ring carries bytes from block to block on ring_clk. A byte with bit 7 = 0 is a data byte. It shifts its seven low bits into the block's configuration register, and the seven bits that fall out leave on ring_out as a data byte in the next cycle. A byte with bit 7 = 1 is a command. It leaves on ring_out unchanged in the next cycle and does not move the configuration register. Command 0x80 is idle, and command 0x81 is update. Other commands are passed on and ignored. After a ring reset the configuration register holds the clk side's reset values (0x2F).
 
 A chain of blocks is therefore one long shift register for data bytes, and every block sees each command. To configure n blocks, the host sends n data bytes, the one for the last block first, and then one update command.
 
@@ -287,7 +287,7 @@ A chain of blocks is therefore one long shift register for data bytes, and every
      -
      - shifted through, has no effect
 
-On update the block copies bits 5 to 0 of its configuration register into a transfer register and raises a request to the clk side. The transfer register changes only while no request is open. The clk side takes the whole transfer register between two ops, acknowledges, and the request is withdrawn. An update that arrives while a request is still open is held, and carried out when the handshake is idle. A configuration takes effect for the first op taken after it is applied. From an update command at ring_in to its effect, allow 10 ring_clk cycles.
+On update the block copies bits 5 to 0 of its configuration register into a transfer register and raises a request to the clk side. The transfer register changes only while no request is open. The clk side takes the whole transfer register between two ops, acknowledges, and the request is withdrawn. An update that arrives while a request is still open is held. An update that has to wait is carried out at the first ring_clk edge at which the ring side sees neither its earlier request nor its acknowledge, and copies the configuration register as it stood before that edge. A configuration takes effect for the first op taken after it is applied. From an update command at ring_in to its effect, allow 10 ring_clk cycles while no op runs. An op that runs delays it to the op's end.
 
 Resets
 ------
@@ -301,12 +301,13 @@ rst_n resets the clk side: the sequencer, the lanes, the operand register, the w
 - Transfers completed at the first three edges after rst_n falls are discarded: an op or operand row taken there is dropped, and a result row taken there was the last one. An op in progress stops, and may leave a row of the memories partly written.
 - After rst_n rises, issue_ready and opnd_ready are 1 from the third clk edge on, so an op offered at once is taken at the fourth edge.
 
-ring_rst_n resets the ring side: the configuration register, ring_out and the request. It leaves the transfer register and the clk side alone, so the clk side keeps its configuration, and a request that was open is withdrawn. If the clk side takes the transfer register while the request is being withdrawn, it takes a whole configuration.
+ring_rst_n resets the ring side (the configuration register, ring_out and the request) and drops an update that is held. It leaves the transfer register and the clk side alone, so the clk side keeps its configuration, and a request that was open is withdrawn. If the clk side takes the transfer register while the request is being withdrawn, it takes a whole configuration.
 
-- ring_rst_n must stay low for at least 3 ring_clk cycles.
+- ring_rst_n must stay low for at least 4 ring_clk cycles.
+- ring_out carries idle from the third ring_clk edge after ring_rst_n falls.
 - ring_in is ignored until the third ring_clk edge after ring_rst_n rises, and the byte sampled at that edge is the first one taken.
 
-The clk side takes no request while ring_rst_n is low, nor in the two clk cycles after it rises. At power-up both resets must be asserted, and a request flip-flop that powers up set is then cleared by the ring reset before the clk side can take it.
+The clk side takes no request from the third clk edge after ring_rst_n falls until the third clk edge after it rises. At power-up both resets must be asserted, and a request flip-flop that powers up set is then cleared by the ring reset before the clk side can take it.
 
 A reset of either side alone never leaves the other side waiting: a request left open by a clk-side reset is taken again after it, and an acknowledge left open by a ring-side reset is withdrawn before the next request.
 

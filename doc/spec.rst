@@ -44,7 +44,7 @@ Slot order of window W
   The last slot of window W is the copy slot if there is one, else the last MAC slot of A and B, else a null slot placed after D. It comes at least 2 slots after the last slot of window W-1. Where a rule above is not met, idle slots are inserted before the slot in question.
 
 Passes
-  A pass runs windows W0 to min(W0+7, 2k+6), where W0 is the window counter (7 at the first pass). A pass begins with the row reads of its first window unless it directly follows the pass before it in the same multiplication (same context and k, and the next window), whose slots D have fetched them. A NOP or an illegal op between two passes takes one cycle and does not break the run. Any other op does, and a rule that refers to a slot before the break is then taken as met. The clear of a first pass rides on its first slot. After window 2k+6 the last pass writes the result rows not yet written, in order, each at least 5 slots after the last slot of the window that made its last digit. The pass ends with its last slot, and the next op is taken at the edge that ends that slot.
+  A pass runs windows W0 to min(W0+7, 2k+6), where W0 is the window counter (7 at the first pass). A pass begins with the row reads of its first window unless it directly follows the pass before it in the same multiplication (same context and k, and the next window), whose slots D have fetched them. A NOP or an illegal op between two passes takes one cycle and does not break the run. A cycle in which no op runs counts as an idle slot. Any other op does break the run, and a rule that refers to a slot before the break is then taken as met, but the clear of a first pass still comes at least 5 cycles after the last MAC or null slot, with idle slots that the reference model does not count. The clear of a first pass rides on its first slot. After window 2k+6 the last pass writes the result rows not yet written, in order, each at least 5 slots after the last slot of the window that made its last digit. The pass ends with its last slot, and the next op is taken at the edge that ends that slot.
 
 The quotient row r holds q_(8r) to q_(8r+7), each in SRAM (5i + 2r + 1) mod 8 for q_(8r+i). The result row t holds r_(8t) to r_(8t+7), each in the SRAM of lane 7 - (i mod 8) for r_i. The top keeps two row buffers of each kind and fills them in turn, so that a row can still serve the newest quotient after the next row has started.
 
@@ -227,30 +227,21 @@ Context save
    * - save word
      - lanes
      - contents
-   * - 0
+   * - 0 to 3
      - all
-     - accumulator sum, bits 63 to 0
-   * - 1
-     - all
-     - accumulator sum, bits 115 to 64
-   * - 2
-     - all
-     - accumulator carry, bits 63 to 0
-   * - 3
-     - all
-     - accumulator carry, bits 115 to 64
+     - the lane's carry-save pair as it stands, as sum bits 63 to 0, sum bits 115 to 64, carry bits 63 to 0 and carry bits 115 to 64, and zero above bit 51 in words 1 and 3. Only (sum + carry) mod 2^116 is defined, and the reference model gives it as the sum with a zero carry.
    * - 4
      - all
      - chain register (in lane 7 this is also the wrap digit)
    * - 5, 6
      - all
-     - quotient row buffers 0 and 1, the digit destined for this lane's SRAM
+     - quotient row buffers 0 and 1, the digit destined for this lane's SRAM, and zero above
    * - 7, 8
      - all
-     - result row buffers 0 and 1, the digit destined for this lane's SRAM
+     - result row buffers 0 and 1, the digit destined for this lane's SRAM, and zero above
    * - 9
      - lane 0
-     - window counter in bits 7 to 0
+     - window counter in bits 7 to 0, and zero above. A counter below 7 runs as the reference model runs it.
 
 The limb buffer is not saved. A pass after RESTORE begins with the reads of its first window. Nothing is added to the accumulate loop for the save: words leave through the lane's save register and return through the restore path of the operand stage.
 

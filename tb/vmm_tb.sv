@@ -1063,7 +1063,7 @@ module vmm_tb;
     endtask
 
     // idle for the first edges, where the ring still works, then junk that it must ignore up to the third edge after
-    task ring_reset(int low_cycles = 3);
+    task ring_reset(int low_cycles = 4);
       ring_rst_n = 1'b0;
       ring_queue.delete();
       ring_queue.push_back(RING_IDLE);

@@ -303,7 +303,7 @@ module ring_tb;
     @(posedge ring_clk);
     #2000;
     ring_rst_n = 1'b0;
-    wait_ring(2);
+    wait_ring(3);
     #1000;
     ring_in = UPDATE;
     @(posedge ring_clk);
@@ -361,7 +361,7 @@ module ring_tb;
       begin
         #(50000 + offset);
         ring_rst_n = 1'b0;
-        #30000;
+        #40000;
         held_data = xfer_data[0];
         ring_rst_n = 1'b1;
       end
@@ -611,7 +611,7 @@ module ring_tb;
     @(posedge ring_clk);
     #4000;
     ring_rst_n = 1'b0;
-    wait_ring(3);
+    wait_ring(4);
     ring_rst_n = 1'b1;
     wait_ring(1);
     if (xfer_req !== 2'b00) begin
