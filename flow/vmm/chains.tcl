@@ -26,10 +26,11 @@ proc first_stage {inst} {
 
 # the net behind a port's input buffers
 proc buffered_net {net} {
-  while {[llength [$net getITerms]] == 1} {
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} break
+  while 1 {
+    set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $sinks] != 1} break
+    set inst [[lindex $sinks 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
     set net [[$inst findITerm Y] getNet]
   }
   return $net
