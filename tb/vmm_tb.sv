@@ -1788,6 +1788,8 @@ module vmm_tb;
       logic [31:0] list[$];
       row_t data = random_row();
       int start = cycle;
+      int first;
+      int prior_errors;
       illegal_ops(list, busy_ctx, busy_k);
       list.shuffle();
       if (count > 0) while (list.size() > count) void'(list.pop_back());
@@ -1798,6 +1800,7 @@ module vmm_tb;
         wait_rows_taken(rows_taken + 1, "held operand row");
       end
       foreach (list[i]) push_op(list[i]);
+      first = taken_ops.size();
       start = cycle;
       while (op_queue.size() > 0) begin
         int prior = takes;
@@ -1809,6 +1812,11 @@ module vmm_tb;
         if (takes != prior) start = cycle;
         if (cycle - start > 100) fatal($sformatf("timeout: illegal op %08h not taken", op_queue[0]));
       end
+
+      // one edge each; only the first late take of a burst is reported
+      prior_errors = errors;
+      for (int i = first; i + 1 < taken_ops.size() && errors == prior_errors; i++)
+        check_next_take(i, "illegal ops in a burst");
       cycles(4);
       if (hold_row) begin
         if (seen_opnd_ready) error("the held operand row was consumed by an illegal op");
@@ -1820,11 +1828,89 @@ module vmm_tb;
       end
     endtask
 
+    // NOP, dropped ops and passes after the last take one cycle each
+    function void check_next_take(int i, string what);
+      if (i + 1 >= taken_ops.size())
+        error($sformatf("%s: no op taken after %08h", what, taken_ops[i]));
+      else if (taken_cycles[i + 1] != taken_cycles[i] + 1)
+        error($sformatf("%s: %08h taken %0d edges after %08h, expected 1", what, taken_ops[i + 1],
+                        taken_cycles[i + 1] - taken_cycles[i], taken_ops[i]));
+    endfunction
+
+    function void check_taken(logic [31:0] offered[$], string what);
+      foreach (offered[i])
+        if (i >= taken_ops.size() || taken_ops[i] != offered[i])
+          fatal($sformatf("%s: ops taken out of order, expected %08h as op %0d", what, offered[i], i));
+    endfunction
+
+    // the op before may stand in for one idle slot of the pass; a broken run would read its first window again
+    function void check_pass_behind(int i, int length, string what);
+      int ran = taken_cycles[i + 1] - taken_cycles[i];
+      if (ran != length && ran != length - 1)
+        error($sformatf("%s: the pass ran %0d cycles, expected %0d or one less", what, ran, length));
+    endfunction
+
+    task one_cycle_ops();
+      mul_t x = new_mul(0, 9);
+      logic [31:0] extra = op_mul(0, 1'b0, 9);
+      logic [31:0] run[$];
+      logic [31:0] outside[$];
+      logic [31:0] after_reset[$];
+      int length[20];
+      int rise;
+
+      // NOP and illegal op between the passes of k = 9, then passes after the last
+      push_operands(x);
+      drain("operands for k = 9");
+      clear_take_log();
+      run = '{op_mul(0, 1'b1, 9), op_nop(), extra, 32'hf000_0000, extra, extra, extra};
+      foreach (run[i]) push_op(run[i]);
+      note_result(x, passes(x.k));
+      push_result_reads(0);
+      drain("passes with a NOP and an illegal op between them");
+      check_taken(run, "passes with a NOP and an illegal op between them");
+      check_next_take(1, "NOP between passes");
+      check_next_take(3, "illegal op between passes");
+      check_next_take(5, "pass after the last, behind the last pass");
+      check_next_take(6, "pass after the last, behind the last pass");
+      pass_lengths(x.k, 7, length);
+      check_pass_behind(2, length[1], "pass behind a NOP");
+      check_pass_behind(4, length[2], "pass behind an illegal op");
+      check_pass_timing("passes with a NOP and an illegal op between them");
+
+      // passes after the last outside a run
+      cycles(12);
+      clear_take_log();
+      outside = '{extra, op_nop(), extra, op_mul(0, 1'b1, 81)};
+      foreach (outside[i]) push_op(outside[i]);
+      push_read(0, AREA_R, 1);
+      drain("passes after the last, outside a run");
+      check_taken(outside, "passes after the last, outside a run");
+      foreach (outside[i]) check_next_take(i, "outside a run");
+
+      // right after rst_n, with SAVE access off again
+      core_reset();
+      rise = cycle;
+      clear_take_log();
+      after_reset = '{op_nop(), op_rows(OP_LOAD, 0, AREA_SAVE, 0)};
+      foreach (after_reset[i]) push_op(after_reset[i]);
+      push_read(0, AREA_A, 1);
+      drive_now();
+      drain("NOP and illegal op after rst_n");
+      check_taken(after_reset, "NOP and illegal op after rst_n");
+      if (taken_cycles[0] != rise + 4)
+        error($sformatf("NOP offered as rst_n rose was taken %0d edges later, expected 4", taken_cycles[0] - rise));
+      foreach (after_reset[i]) check_next_take(i, "after rst_n");
+      clear_take_log();
+    endtask
+
     task test_illegal();
       mul_t x;
       mul_t y;
       mul_t spare[2];
       int areas_in[4] = '{AREA_A, AREA_B, AREA_M, AREA_SAVE};
+      one_cycle_ops();
+
       set_config(CFG_ALL);
       for (int c = 0; c < 4; c++)
         foreach (areas_in[a])
