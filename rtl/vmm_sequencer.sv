@@ -168,6 +168,10 @@ module vmm_sequencer
   logic        take_mul;
   logic        take_other;
   logic [7:0]  take_last_window;
+  logic [6:0]  done_now;
+  logic [6:0]  done_next;
+  logic        beyond_now;
+  logic        beyond_next;
   logic        take_beyond;
   logic        take_work;
   logic [3:0]  opcode;
@@ -450,6 +454,11 @@ module vmm_sequencer
     return slot;
   endfunction
 
+  // (count - 7) / 2 rounded down, for a count of 7 or more
+  function automatic logic [6:0] limbs_done(input logic [7:0] count);
+    return count[7:1] + {6'd0, count[0]} - 7'd4;
+  endfunction
+
   // op register
   assign take = issue_valid && issue_ready;
 
@@ -493,8 +502,14 @@ module vmm_sequencer
   assign take_last_window = {issue_op[22:16], 1'b0} + 8'd6;
 
   // an op that does nothing (NOP, illegal op, pass after the last) keeps
-  // issue_ready high; the window is the one that the op register will see
-  assign take_beyond = advance_now ? window_1 > take_last_window : window > take_last_window;
+  // issue_ready high; the window is the one that the op register will see.
+  // window > 2k+6 is taken as k <= (window - 7) / 2, so that no adder lies
+  // between issue_op and issue_ready
+  assign done_now = limbs_done(window);
+  assign done_next = limbs_done(window_1);
+  assign beyond_now = window >= 8'd7 && issue_op[22:16] <= done_now;
+  assign beyond_next = window_1 >= 8'd7 && issue_op[22:16] <= done_next;
+  assign take_beyond = advance_now ? beyond_next : beyond_now;
   assign take_work = take && (take_other || (take_mul && (issue_op[25] || !take_beyond)));
 
   always_ff @(posedge clk) begin
