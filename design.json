@@ -17,7 +17,7 @@
     "rtl/vmm_resolve_adder.sv",
     "rtl/vmm_ring.sv",
     "rtl/vmm_row_buffers.sv",
-    "rtl/vmm_sequencer.sv",
+    "rtl/vmm_issue_decode.sv", "rtl/vmm_sequencer.sv",
     "rtl/vmm_sram.sv",
     "rtl/vmm_sync.sv",
     "rtl/vmm_window.sv"

@@ -34,7 +34,7 @@
       "rtl/vmm_reset_sync.sv",
       "rtl/vmm_ring.sv",
       "rtl/vmm_row_buffers.sv",
-      "rtl/vmm_sequencer.sv",
+      "rtl/vmm_issue_decode.sv", "rtl/vmm_sequencer.sv",
       "rtl/vmm_sram.sv",
       "rtl/vmm_sync.sv",
       "rtl/vmm_window.sv",

@@ -51,19 +51,6 @@ module vmm_sequencer
   output logic [3:0]  slot_operand_b
 );
 
-  localparam logic [3:0] OPCODE_LOAD = 4'd1;
-  localparam logic [3:0] OPCODE_READ = 4'd2;
-  localparam logic [3:0] OPCODE_MUL = 4'd3;
-  localparam logic [3:0] OPCODE_SAVE = 4'd4;
-  localparam logic [3:0] OPCODE_RESTORE = 4'd5;
-  localparam logic [3:0] OPCODE_NORM = 4'd6;
-
-  localparam logic [3:0] AREA_A = 4'd0;
-  localparam logic [3:0] AREA_B = 4'd1;
-  localparam logic [3:0] AREA_M = 4'd2;
-  localparam logic [3:0] AREA_R = 4'd3;
-  localparam logic [3:0] AREA_SAVE = 4'd4;
-
   localparam logic [1:0] KIND_WORD = 2'd0;
   localparam logic [1:0] KIND_ROW_READ = 2'd1;
   localparam logic [1:0] KIND_QUOTIENT = 2'd2;
@@ -168,12 +155,8 @@ module vmm_sequencer
   logic        take_mul;
   logic        take_other;
   logic [7:0]  take_last_window;
-  logic [6:0]  done_now;
-  logic [6:0]  done_next;
-  logic        beyond_now;
-  logic        beyond_next;
-  logic        take_beyond;
-  logic        take_work;
+  logic        free_next;
+  logic        ready_next;
   logic [3:0]  opcode;
   logic [1:0]  op_context;
   logic        op_first;
@@ -454,11 +437,6 @@ module vmm_sequencer
     return slot;
   endfunction
 
-  // (count - 7) / 2 rounded down, for a count of 7 or more
-  function automatic logic [6:0] limbs_done(input logic [7:0] count);
-    return count[7:1] + {6'd0, count[0]} - 7'd4;
-  endfunction
-
   // op register
   assign take = issue_valid && issue_ready;
 
@@ -471,46 +449,24 @@ module vmm_sequencer
   end
 
   // legality is judged as the op is taken, against the configuration of that
-  // cycle, and a pass that continues the run is recognised there too
-  function automatic logic legal_other(input logic [31:0] packet, input logic [3:0] enable, input logic save_access,
-                                       input logic operand_read);
-    logic [3:0] code;
-    logic [3:0] area;
-    logic enabled;
-    logic row;
-    logic load;
-    logic read;
-    logic state;
-    logic norm;
-    code = packet[31:28];
-    area = packet[25:22];
-    enabled = enable[packet[27:26]];
-    row = packet[19:16] <= 4'd9 && packet[21:20] == 2'd0 && packet[15:0] == 16'd0;
-    load = code == OPCODE_LOAD && enabled && row &&
-           (area == AREA_A || area == AREA_B || area == AREA_M || (area == AREA_SAVE && save_access));
-    read = code == OPCODE_READ && enabled && row &&
-           (area == AREA_R || ((area == AREA_A || area == AREA_M) && operand_read) ||
-            (area == AREA_SAVE && save_access));
-    state = (code == OPCODE_SAVE || code == OPCODE_RESTORE) && enabled && packet[25:0] == 26'd0;
-    norm = code == OPCODE_NORM && packet[27:0] == 28'd0;
-    return load || read || state || norm;
-  endfunction
+  // cycle and the window that the op register will see, and a pass that
+  // continues the run is recognised there too
+  vmm_issue_decode u_issue_decode (
+    .issue_op        (issue_op),
+    .cfg_ctx_enable  (cfg_ctx_enable),
+    .cfg_save_access (cfg_save_access),
+    .cfg_operand_read(cfg_operand_read),
+    .window          (window),
+    .window_next     (window_1),
+    .advance         (advance_now),
+    .take            (take),
+    .free            (free_next),
+    .mul             (take_mul),
+    .other           (take_other),
+    .ready           (ready_next)
+  );
 
-  assign take_mul = issue_op[31:28] == OPCODE_MUL && cfg_ctx_enable[issue_op[27:26]] && issue_op[24:23] == 2'd0 &&
-                    issue_op[15:0] == 16'd0 && issue_op[22:16] >= 7'd2 && issue_op[22:16] <= 7'd80;
-  assign take_other = legal_other(issue_op, cfg_ctx_enable, cfg_save_access, cfg_operand_read);
   assign take_last_window = {issue_op[22:16], 1'b0} + 8'd6;
-
-  // an op that does nothing (NOP, illegal op, pass after the last) keeps
-  // issue_ready high; the window is the one that the op register will see.
-  // window > 2k+6 is taken as k <= (window - 7) / 2, so that no adder lies
-  // between issue_op and issue_ready
-  assign done_now = limbs_done(window);
-  assign done_next = limbs_done(window_1);
-  assign beyond_now = window >= 8'd7 && issue_op[22:16] <= done_now;
-  assign beyond_next = window_1 >= 8'd7 && issue_op[22:16] <= done_next;
-  assign take_beyond = advance_now ? beyond_next : beyond_now;
-  assign take_work = take && (take_other || (take_mul && (issue_op[25] || !take_beyond)));
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -880,11 +836,13 @@ module vmm_sequencer
     finish_ahead = finish_ahead && running_next;
   end
 
+  assign free_next = !running_next || finish_ahead;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_ready <= 1'b0;
     end else begin
-      issue_ready <= !take_work && (!running_next || finish_ahead);
+      issue_ready <= ready_next;
     end
   end
 

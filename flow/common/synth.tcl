@@ -32,6 +32,16 @@ foreach name [split [string trim $::env(BLACKBOXES)]] {
   }
 }
 
+# modules whose inputs come late from the ports are mapped for delay on their
+# own, since ABC takes every input of the whole design to arrive at the edge
+if {![info exists delay_modules]} {
+  set delay_modules {}
+}
+# the elaborator names a module after its instance, so modules are matched by prefix
+foreach name $delay_modules {
+  setattr -mod -set keep_hierarchy 1 $name*
+}
+
 # registers keep their RTL names, which the scope names from flatten would otherwise displace
 yosys proc
 flatten
@@ -52,8 +62,19 @@ set handle [open $constr w]
 puts $handle "set_driving_cell [cell_name BUFx2 [lindex $vts 0]]"
 puts $handle "set_load 3.898"
 close $handle
+# the pass's own script maps such a cone shallower than the speed script
+foreach name $delay_modules {
+  abc {*}$lib_args {*}$dont_use_args -constr $constr -D $delay_target $name*
+}
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
   -constr $constr -D $clock_period
+foreach name $delay_modules {
+  setattr -mod -unset keep_hierarchy $name*
+}
+if {[llength $delay_modules]} {
+  flatten
+  setattr -unset hdlname w:*
+}
 
 splitnets
 opt_clean -purge

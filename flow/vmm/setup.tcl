@@ -5,6 +5,10 @@ set threads $::env(THREADS)
 # synthesis
 set clock_period 1111
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# the issue decode sees issue_op 610 ps into the cycle, so it is mapped for
+# the least delay that ABC reaches, well under the period
+set delay_modules {vmm_issue_decode}
+set delay_target 100
 
 # floorplan
 set utilization 0.52

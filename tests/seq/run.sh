@@ -26,6 +26,7 @@ rtl=(
   "$root/rtl/vmm_collect.sv"
   "$root/rtl/vmm_row_buffers.sv"
   "$root/rtl/vmm_broadcast.sv"
+  "$root/rtl/vmm_issue_decode.sv"
   "$root/rtl/vmm_sequencer.sv"
   "$root/rtl/vmm.sv"
 )
