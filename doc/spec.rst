@@ -276,4 +276,4 @@ The first estimate planned about 26,000 cells for each lane and about 16,000 for
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit e7edf7e, the last commit that changed rtl/. The first routed top called for one change at the tiles' scan inputs, which the RTL already took from the top's scan_in ports. Layout now stitches each chain from that port through its tile and then through the top's band, so the RTL is unchanged, and the routed top's equivalence, RTL and crossing checks pass against it (runs/vmm_second_signoff.rst). A later change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, and the commit that makes it names that reason.
+The RTL is frozen as it stands at commit 6f5e419, the last commit that changed rtl/. It was first frozen at e7edf7e, and the one change since, to the sequencer's issue_ready, is in the top alone. The first routed top called for one change at the tiles' scan inputs, which the RTL already took from the top's scan_in ports. Layout now stitches each chain from that port through its tile and then through the top's band, so the RTL is unchanged, and the routed top's equivalence, RTL and crossing checks pass against it (runs/vmm_second_signoff.rst). A later change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, and the commit that makes it names that reason.

@@ -356,3 +356,33 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0 router violations after each first round
      - clock-network pins over 60 ps at SS 26 and 35 against 104; latest flip-flop 653.4 and 683.7 ps against 591.1 ps; not kept
      - vmm_clock_repeaters.rst
+   * - vmm-groute of the first layout with the issue_ready change
+     - 5ffb0cd
+     - global routing; stopped at the start of detailed routing
+     - -54.9 ps at global routing, at u_sequencer.issue_ready_reg/D from issue_op[17]
+     - -64.1 ps
+     - +3.4 ps at global routing
+     - 0
+     - not routed
+     - 1,530 hold buffers; latest flip-flop 591.8 ps
+     - vmm_issue_decode.rst
+   * - vmm-place of the second layout with the issue_ready change
+     - a88f26d
+     - detailed placement; stopped
+     - -152.7 ps at detailed placement, ideal clocks, same endpoint
+     - -152.7 ps
+     - not measured
+     - not routed
+     - not routed
+     - 19,125 cells after synthesis
+     - vmm_issue_decode.rst
+   * - vmm-place e49ceef2, vmm-groute 754115f4 and vmm-route with the issue decode mapped for delay
+     - 6f5e419
+     - detailed routing started
+     - +90.9 ps at detailed placement with ideal clocks, +10.1 ps at global routing
+     - 0
+     - -8.4 ps at global routing (TNS -10.2 ps)
+     - 0
+     - not yet routed
+     - 19,138 cells after synthesis; 1,637 hold buffers; latest flip-flop 630.2 ps, 79 clock pins over 60 ps at global routing
+     - vmm_issue_decode.rst

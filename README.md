@@ -8,7 +8,9 @@ The planned size is corrected from the first estimate: each lane synthesizes to 
 
 Release 1.2 is commit b708e09. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone of that commit with build/ empty (runs/release_1_2.rst), and every database came out byte for byte as the closed top's. The closed top is the sixth routed top (a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own, runs/vmm_sixth_route.rst) with a closure stage on the extracted wires after the ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. Release 1.1 (commit 068b027, runs/release_1_1.rst) built the sixth top without the closure stage, and release 1.0 (commit 1bc68cb, runs/release_1_0.rst) the fourth top.
 
-The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks and the top with 29, in make signoff and again with `signoff run --release`. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished. A second run with the estimate corrected from the extracted wires (scripts/fit_layer_cap), and with repair's incremental routes at global route run without the flag to avoid the router's errors, ended its ECO with 0 router violations, setup +6.5 ps, hold +2.4 ps and the latest flip-flop at 590.8 ps, and with 21 clock-network pins over 60 ps at SS on that database against 104 on the release build's; its closure stage and sign-off have not been run to the end, so it is not in the flow (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow. RTL freeze is declared at commit e7edf7e (doc/spec.rst, RTL freeze).
+The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks and the top with 29, in make signoff and again with `signoff run --release`. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished. A second run with the estimate corrected from the extracted wires (scripts/fit_layer_cap), and with repair's incremental routes at global route run without the flag to avoid the router's errors, ended its ECO with 0 router violations, setup +6.5 ps, hold +2.4 ps and the latest flip-flop at 590.8 ps, and with 21 clock-network pins over 60 ps at SS on that database against 104 on the release build's; its closure stage and sign-off have not been run to the end, so it is not in the flow (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow.
+
+Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte and gives SIGNOFF PASS at the current commit. The top has been laid out again with the change through global routing, and its detailed routing was started (runs/vmm_issue_decode.rst). Its ECO, closure and sign-off have not been run to the end, so the top at the current commit is not signed off, and the table below gives release 1.2's figures, on the RTL before the change, except where a row names the current commit.
 
 ## Targets and measured results
 
@@ -16,10 +18,10 @@ All figures come from the release 1.2 build at commit b708e09 (runs/release_1_2.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload in signoff lane and vmm (whole) |
+| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647, also at commit 6f5e419 | testbench workload in signoff lane and vmm (whole); `signoff run --only bench` at 6f5e419 |
 | multiplier digit width | 26 to 52 bits | 52 | lane-synth |
 | lane cells (planned about 18,000, corrected from the first estimate of 26,000) | at most 36,000 | 17,779 | lane-synth |
-| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,520 in the closed layout without fill and decap | vmm-synth, scripts/check_layout |
+| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,520 in the closed layout without fill and decap; 19,138 after synthesis at commit 6f5e419 | vmm-synth, scripts/check_layout; vmm-synth 15bcf8a7 |
 | lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout (layout-lane) |
 | top utilization (all instances over core) | 52% | 52.01% at sizing, 52.74% closed | vmm-floorplan, scripts/check_layout |
 | channels between tiles | at most 12 um | 11.610 um | scripts/check_layout |
@@ -32,13 +34,14 @@ All figures come from the release 1.2 build at commit b708e09 (runs/release_1_2.
 | scan shift through all nine chains of the top | pass | pass, step of 1,247 s | make vmm-scan-shift in make signoff (release 1.2 build) |
 | lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) |
 | lane static IR drop | 0.5% | VDD 0.32%, VSS 0.24% | signoff lane (whole) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release; 28 with --release under the command's version 1.6d | signoff lane (whole and --release) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release; 28 with --release under the command's version 1.6d, and 28 in make signoff at commit 6f5e419 | signoff lane (whole and --release) |
 | top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +8.9 ps, hold +1.5 ps; flat across the tiles: setup +8.9 ps and hold +2.3 ps at SS func, hold +1.0 ps at FF func and +3.3 ps at FF shift | signoff vmm (whole), scripts/sta_checks |
 | top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 61 violations at SRAM 3's east edge, 0 after the ECO and after each of the closure's two routes; sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute, vmm-route, vmm-eco, vmm-closure, signoff vmm (whole) |
 | top slew, capacitance and fanout | within the Liberty and tile limits | 0 pins over at SS, TT and FF; worst at SS lanes[5].u_lane/bcast_limb[36], 74.7 ps against the tile view's 80 ps; capacitance passes | signoff vmm (whole) |
 | top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 0.92%, VSS 1.38% at the SRAM of lane 0 | signoff vmm (whole) |
 | top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
+| top at commit 6f5e419, global routing | setup and hold >= 0, 595 ps | setup +10.1 ps, hold -8.4 ps at FF, overflow 0, latest flip-flop 630.2 ps, 79 clock-tree pins over 60 ps (not signed off) | vmm-groute 754115f4 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in make signoff of the release 1.2 build and with --release on it; 28 with --record on the same database in the closure clone; 30 with --release under the command's version 1.6d | signoff vmm (whole, --record, --release) |
 
 Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
@@ -82,4 +85,4 @@ Other targets, by level and stage:
     make vmm-synth vmm-floorplan vmm-place vmm-scan vmm-cts vmm-groute vmm-route vmm-netlist vmm-abstract
     make handoff handoff-views handoff-selftest vmm-bumps check-floorplan check-layout-lane check-layout-vmm sta-checks vmm-scan-shift
 
-Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/closed.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) then reads final.odb with its extracted parasitics and repairs three classes on them: a net with a pin over 90% of its transition limit gets a larger driver where the driver's own output is slow and its inputs can take the larger cell, and otherwise a buffer half way to its slow loads; a clock-tree buffer whose register sinks read within 3 ps of the clock-path limit moves to the point between its source and its loads where its longest wire is shortest; and a tile input under 10 ps of hold through the tile's view gets a hold buffer. It routes what changed, extracts again, repeats once on the new wires if anything is left, and writes closed.odb, closed.def and closed.spef. The ECO's and the closure's phases run in processes of their own (flow/vmm/eco.sh, flow/vmm/closure.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The ECO keeps the clock's wires, and the closure lays again only those of the leaf drivers that it moves. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
+Synthesis maps the modules named in a level's delay_modules (the top's issue decode) for delay on their own before the rest, since ABC takes every input to arrive at the clock edge and their inputs come late from the ports. Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/closed.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) then reads final.odb with its extracted parasitics and repairs three classes on them: a net with a pin over 90% of its transition limit gets a larger driver where the driver's own output is slow and its inputs can take the larger cell, and otherwise a buffer half way to its slow loads; a clock-tree buffer whose register sinks read within 3 ps of the clock-path limit moves to the point between its source and its loads where its longest wire is shortest; and a tile input under 10 ps of hold through the tile's view gets a hold buffer. It routes what changed, extracts again, repeats once on the new wires if anything is left, and writes closed.odb, closed.def and closed.spef. The ECO's and the closure's phases run in processes of their own (flow/vmm/eco.sh, flow/vmm/closure.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The ECO keeps the clock's wires, and the closure lays again only those of the leaf drivers that it moves. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
