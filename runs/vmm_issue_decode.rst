@@ -66,3 +66,14 @@ Global routing of the third layout
 ----------------------------------
 
 The global route met setup with 0 overflow, but its report puts the latest flip-flop at 630.2 ps at SS against the limit of 595 ps, and 79 clock-tree pins over 60 ps (the release 1.2 build's global route had 42 on the first layout's netlist, and 591.8 ps). The worst pin, 154.1 ps at clkbuf_2_3__f_u_row_buffers.buffers[2].srams[0].digit_clk/A, is a leaf buffer (BUFx12) driven by the delay cell clkdelay_1043, a BUFx2 31 um away that also drives the head of another delay chain 15 um away: the rebalance at global routing takes delay cells out of chains and hangs their loads on the cell before. The rebalance ended with 16 leaf groups between 600 and 640 ps. A fresh global route of the saved database, read with the same constraints, gave 97 flip-flops over 595 ps and the latest at 603.0 ps (u_broadcast.chain_first[48] and the write-back register u_collect.wb_data), so the estimate of the last tens of picoseconds moves with the route itself. Detailed routing was started on this database, since setup and overflow are met and the ECO trims the tree on extracted wires.
+
+Detailed routing of the third layout
+------------------------------------
+
+vmm-route (4,374 s on eight threads) ended at 13 violations (19124 5305 4228 654 239 142 123 59 59 13 13 by round). On the extracted wires::
+
+    route          setup SS    -44.0 ps  tns     -114.6 ps  hold FF    -27.5 ps  tns    -1588.5 ps
+      SS flops  5183 sinks: insertion  525.1 to  610.4 ps, skew  85.3 ps
+      latest flop at SS 610.4 ps against the limit of 595 ps
+
+The setup misses are the enables of the row-buffer clock gates from u_row_buffers.restore_stage[3]_reg (-44.0 ps at buffers[0].srams[0].u_digit_gate.u_icg, four more from -20.0 to -11.4 ps), and the worst hold misses are operand inputs to u_operand.row (-27.5 ps at row[327]). The release 1.2 build's detailed route had 61 violations, setup -19.0 ps, hold -10.7 ps and the latest flip-flop at 594.6 ps. The ECO was started on this database.
