@@ -77,3 +77,22 @@ vmm-route (4,374 s on eight threads) ended at 13 violations (19124 5305 4228 654
       latest flop at SS 610.4 ps against the limit of 595 ps
 
 The setup misses are the enables of the row-buffer clock gates from u_row_buffers.restore_stage[3]_reg (-44.0 ps at buffers[0].srams[0].u_digit_gate.u_icg, four more from -20.0 to -11.4 ps), and the worst hold misses are operand inputs to u_operand.row (-27.5 ps at row[327]). The release 1.2 build's detailed route had 61 violations, setup -19.0 ps, hold -10.7 ps and the latest flip-flop at 594.6 ps. The ECO was started on this database.
+
+ECO of the third layout
+-----------------------
+
+The ECO's trim by threshold-voltage flavour brought the latest flip-flop to 591.5 ps at SS. Its repair phase then sent 676 nets to the router, which ended at 1 violation after laying every signal wire again::
+
+    trimmed        setup SS    -32.4 ps  tns      -52.9 ps  hold FF    -19.6 ps  tns     -745.1 ps
+    eco            setup SS     -2.6 ps  tns       -3.0 ps  hold FF      0.8 ps  tns        0.0 ps
+    eco: after routing, setup -2.6 ps into u_sequencer.issue_ready_reg/D, hold 0.8 ps into u_row_buffers.buffers[0].srams[0].digit[49]_reg/SI
+
+The finish phase's setup repair then crashed the resizer while it tried to take out a buffer::
+
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+    eco: the finish phase failed with status 139
+
+That repair is meant to size cells only, so it now skips buffer removal as well (flow/vmm/eco.tcl). The finish phase was started again by hand on the routed database (``ECO_FROM=finish flow/vmm/eco.sh``), outside make, so it leaves no stage stamp, and make redoes the whole ECO with the change.

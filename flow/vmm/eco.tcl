@@ -327,8 +327,9 @@ if {$round < 2} {
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
     # sizing only for setup: rebuffering builds its trees from global routes, which after a detailed route stopped
-    # with RSZ-0074 (a route to 11 of 12 pins) on the fifth top
-    if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning} message]} {
+    # with RSZ-0074 (a route to 11 of 12 pins) on the fifth top, and buffer removal crashed the resizer
+    # (signal 11 in stitchTrees) on the top with the issue decode
+    if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
       puts "eco: setup repair stopped: $message"
     }
     if {[catch {repair_timing -hold -hold_margin 2} message]} {
