@@ -378,11 +378,11 @@ Each row is one run of the flow, named by its make target and the first eight di
      - vmm_issue_decode.rst
    * - vmm-place e49ceef2, vmm-groute 754115f4 and vmm-route 64bc3fcf with the issue decode mapped for delay
      - 6f5e419
-     - ECO, first route; its finish phase crashed in the resizer (signal 11) and was started again by hand
-     - +90.9 ps at detailed placement with ideal clocks, +10.1 ps at global routing, -44.0 ps extracted after detailed routing, -2.6 ps after the ECO's first route
-     - 0 at global routing, -114.6 ps extracted, -3.0 ps after the ECO's first route
-     - -8.4 ps at global routing (TNS -10.2 ps), -27.5 ps extracted, +0.8 ps after the ECO's first route
+     - ECO; its finish phase crashed in the resizer (signal 11) and, started again by hand, ended with 1 router violation; closure not run
+     - +90.9 ps at detailed placement with ideal clocks, +10.1 ps at global routing, -44.0 ps extracted after detailed routing, -2.6 ps after the ECO's first route, +6.4 ps after the ECO
+     - 0 at global routing, -114.6 ps extracted, -3.0 ps after the ECO's first route, 0 after the ECO
+     - -8.4 ps at global routing (TNS -10.2 ps), -27.5 ps extracted, +0.8 ps after the ECO's first route, +2.2 ps after the ECO
      - 0
-     - 13 router violations after detailed routing, 1 after the ECO's first route
-     - 19,138 cells after synthesis; 1,637 hold buffers; latest flip-flop 630.2 ps at global routing, 610.4 ps extracted, 591.5 ps after the ECO's trim; 79 clock pins over 60 ps at global routing
+     - 13 router violations after detailed routing, 1 after the ECO's first route and 1 after the ECO
+     - 19,138 cells after synthesis; 1,637 hold buffers; latest flip-flop 630.2 ps at global routing, 610.4 ps extracted, 591.5 ps after the ECO's trim, 591.7 ps after the ECO; 79 clock pins over 60 ps at global routing
      - vmm_issue_decode.rst

@@ -96,3 +96,10 @@ The finish phase's setup repair then crashed the resizer while it tried to take 
     eco: the finish phase failed with status 139
 
 That repair is meant to size cells only, so it now skips buffer removal as well (flow/vmm/eco.tcl). The finish phase was started again by hand on the routed database (``ECO_FROM=finish flow/vmm/eco.sh``), outside make, so it leaves no stage stamp, and make redoes the whole ECO with the change.
+
+That run ended with exit status 0 after one more repair round::
+
+    eco_round_1    setup SS      6.4 ps  tns        0.0 ps  hold FF      2.2 ps  tns        0.0 ps
+      latest flop at SS 591.7 ps against the limit of 595 ps
+
+One router violation stays, on net _00859_, after its wires were laid again twice. The closure stage, the own checks and sign-off of the top were not run on this database in this build.

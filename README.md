@@ -10,7 +10,7 @@ Release 1.2 is commit b708e09. `make signoff THREADS=8` rebuilt both levels to G
 
 The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks and the top with 29, in make signoff and again with `signoff run --release`. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished. A second run with the estimate corrected from the extracted wires (scripts/fit_layer_cap), and with repair's incremental routes at global route run without the flag to avoid the router's errors, ended its ECO with 0 router violations, setup +6.5 ps, hold +2.4 ps and the latest flip-flop at 590.8 ps, and with 21 clock-network pins over 60 ps at SS on that database against 104 on the release build's; its closure stage and sign-off have not been run to the end, so it is not in the flow (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow.
 
-Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte and gives SIGNOFF PASS at the current commit. The top has been laid out again with the change through detailed routing and the ECO's first route, where setup stood at -2.6 ps and hold at +0.8 ps, before the ECO's finish phase crashed in the resizer (runs/vmm_issue_decode.rst). Its ECO, closure and sign-off have not been run to the end, so the top at the current commit is not signed off, and the table below gives release 1.2's figures, on the RTL before the change, except where a row names the current commit.
+Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte and gives SIGNOFF PASS at the current commit. The top has been laid out again with the change through detailed routing and the ECO. The ECO's finish phase crashed in the resizer and was run again by hand, outside make, with the fix now in flow/vmm/eco.tcl; it ended with setup +6.4 ps, hold +2.2 ps, the latest flip-flop at 591.7 ps and 1 router violation (runs/vmm_issue_decode.rst). Its ECO, closure and sign-off have not been run to the end, so the top at the current commit is not signed off, and the table below gives release 1.2's figures, on the RTL before the change, except where a row names the current commit.
 
 ## Targets and measured results
 
@@ -42,7 +42,7 @@ All figures come from the release 1.2 build at commit b708e09 (runs/release_1_2.
 | top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
 | top at commit 6f5e419, global routing | setup and hold >= 0, 595 ps | setup +10.1 ps, hold -8.4 ps at FF, overflow 0, latest flip-flop 630.2 ps, 79 clock-tree pins over 60 ps (not signed off) | vmm-groute 754115f4 |
-| top at commit 6f5e419, detailed routing, extracted | setup and hold >= 0, 595 ps, clean routing | 13 router violations, setup -44.0 ps, hold -27.5 ps at FF, latest flip-flop 610.4 ps; after the ECO's trim 591.5 ps, and after its first route 1 violation, setup -2.6 ps, hold +0.8 ps (not signed off) | vmm-route 64bc3fcf and its ECO's log |
+| top at commit 6f5e419, detailed routing, extracted | setup and hold >= 0, 595 ps, clean routing | 13 router violations, setup -44.0 ps, hold -27.5 ps at FF, latest flip-flop 610.4 ps; after the ECO, run by hand from its finish phase, 1 router violation, setup +6.4 ps, hold +2.2 ps, latest flip-flop 591.7 ps (closure and sign-off not run; not signed off) | vmm-route 64bc3fcf and its ECO's log |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in make signoff of the release 1.2 build and with --release on it; 28 with --record on the same database in the closure clone; 30 with --release under the command's version 1.6d | signoff vmm (whole, --record, --release) |
 
 Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
