@@ -18,6 +18,7 @@ source flow/vmm/setup.tcl
 source flow/vmm/chains.tcl
 source flow/vmm/clocks.tcl
 source flow/vmm/trim.tcl
+source flow/vmm/violations.tcl
 set out $::env(OUT)
 set_thread_count $threads
 set report $out/closure_timing.txt
@@ -36,11 +37,13 @@ set max_rounds 1
 
 if {$phase eq "repair"} {
   file delete $report
-  foreach name {eco_to_route.odb eco_routed.odb eco_next.txt eco_route_result.txt eco_noaccess.txt} {
+  foreach name {eco_to_route.odb eco_routed.odb eco_next.txt eco_route_result.txt eco_noaccess.txt eco_blockages.txt} {
     file delete $out/$name
   }
   read_db $out/final.odb
 } elseif {$phase eq "finish"} {
+  # the route has taken in the fences, if any (flow/vmm/violations.tcl)
+  file delete $out/eco_blockages.txt
   read_db $out/eco_routed.odb
 } else {
   error "closure: unknown phase $phase"
@@ -526,28 +529,11 @@ close $handle
 set round [dict get $routed round]
 set tries [dict get $routed tries]
 report_line "closure: round $round, $violations violations after the route (try $tries)"
-# violations left: the nets that the markers name lose their wires and are routed again, twice at most
+# violations left: the nets that the markers name lose their wires and are routed again, twice at most; a marker
+# against a macro also fences its spot for the next route (flow/vmm/violations.tcl)
 if {$violations != 0 && $tries < 2} {
-  set handle [open $out/eco_drc.rpt]
-  set text [read $handle]
-  close $handle
-  set cleared [dict create]
-  foreach line [split $text "\n"] {
-    if {![string match "*srcs:*" $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "closure: a violation names net $name, which is not in the database"
-      }
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      dict set cleared [$net getName] 1
-    }
-  }
-  report_line "closure: the wires of [dict size $cleared] nets named by the violations laid again"
+  set cleared [clear_violation_nets $block $out/eco_drc.rpt $out/eco_blockages.txt]
+  report_line "closure: the wires of [llength $cleared] nets named by the violations laid again"
   write_db $out/eco_to_route.odb
   file delete $out/eco_noaccess.txt
   set handle [open $out/eco_next.txt w]

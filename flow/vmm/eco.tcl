@@ -18,17 +18,20 @@ source flow/vmm/chains.tcl
 source flow/vmm/clocks.tcl
 source flow/vmm/holds.tcl
 source flow/vmm/trim.tcl
+source flow/vmm/violations.tcl
 set out $::env(OUT)
 set_thread_count $threads
 set report $out/eco_timing.txt
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair"}]
 if {$phase eq "repair"} {
   file delete $report
-  foreach name {eco_to_route.odb eco_routed.odb eco_next.txt eco_route_result.txt eco_noaccess.txt} {
+  foreach name {eco_to_route.odb eco_routed.odb eco_next.txt eco_route_result.txt eco_noaccess.txt eco_blockages.txt} {
     file delete $out/$name
   }
   read_db $out/routed.odb
 } elseif {$phase eq "finish"} {
+  # the route has taken in the fences, if any (flow/vmm/violations.tcl)
+  file delete $out/eco_blockages.txt
   read_db $out/eco_routed.odb
 } else {
   error "eco: unknown phase $phase"
@@ -267,29 +270,12 @@ switch $kind {
 # violations left: the nets that the violations' markers name lose their wires, and the database goes to the
 # router again in a new process, twice at most. On the sixth top the incremental route ended at 1 violation (M2
 # spacing between a net and SRAM 3), which twelve more rounds on the same wires kept; laying all 27,856 signal wires
-# again for it would have cost a whole detailed route, and from the same guides the route stage had ended at 61
+# again for it would have cost a whole detailed route, and from the same guides the route stage had ended at 61.
+# A marker against a macro also fences its spot for the next route (flow/vmm/violations.tcl).
 set tries [expr {[dict exists $routed tries] ? [dict get $routed tries] : 0}]
 if {$violations != 0 && $kind ne "full" && $tries < 2} {
-  set handle [open $out/eco_drc.rpt]
-  set text [read $handle]
-  close $handle
-  set cleared [dict create]
-  foreach line [split $text "\n"] {
-    if {![string match "*srcs:*" $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: a violation names net $name, which is not in the database"
-      }
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      dict set cleared [$net getName] 1
-    }
-  }
-  report_line "eco: the wires of [dict size $cleared] nets named by the violations laid again: [join [dict keys $cleared] {, }]"
+  set cleared [clear_violation_nets $block $out/eco_drc.rpt $out/eco_blockages.txt]
+  report_line "eco: the wires of [llength $cleared] nets named by the violations laid again: [join $cleared {, }]"
   write_db $out/eco_to_route.odb
   file delete $out/eco_noaccess.txt
   set handle [open $out/eco_next.txt w]

@@ -6,6 +6,7 @@
 # the next process reads the database to route afresh and routes it without the wires of those cells' nets, since
 # a second call in the session that stopped begins from the stopped route's state.
 source flow/common/platform.tcl
+source flow/vmm/violations.tcl
 set out $::env(OUT)
 set iterations $::env(ITERATIONS)
 set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$out/eco.log"}]
@@ -34,6 +35,12 @@ foreach name $listed {
 }
 if {[llength $listed]} {
   puts "eco route: [llength $listed] cells without an access point, the wires of $cleared of their nets laid again"
+}
+
+# fences round earlier markers against macros, taken out again before the database is written
+set fences [add_fences $block $out/eco_blockages.txt]
+if {[llength $fences]} {
+  puts "eco route: [llength $fences] fences round markers against macros"
 }
 
 # eight threads whatever THREADS says, as in the routing stage
@@ -74,6 +81,7 @@ if {[catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_i
 set handle [open $out/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
+remove_fences $fences
 write_db $out/eco_routed.odb
 set handle [open $out/eco_route_result.txt w]
 puts $handle $violations

@@ -31,12 +31,12 @@ vmm-route: vmm-groute
 	  env OUT=build/vmm $(OPENROAD) flow/vmm/droute.tcl
 	@cat build/vmm/route_timing.txt
 	@$(STAGE) vmm eco "build/vmm/routed.odb build/vmm/routed.spef build/vmm/scan_order.txt $(VMM_LAYOUT) flow/vmm/clocks.tcl \
-	  flow/vmm/holds.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/eco.tcl flow/vmm/eco_route.tcl flow/vmm/eco.sh" \
+	  flow/vmm/holds.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/eco.tcl flow/vmm/eco_route.tcl flow/vmm/violations.tcl flow/vmm/eco.sh" \
 	  "build/vmm/final.odb build/vmm/final.def build/vmm/final.spef build/vmm/eco_timing.txt" \
 	  env OUT=build/vmm flow/vmm/eco.sh
 	@cat build/vmm/eco_timing.txt
 	@$(STAGE) vmm closure "build/vmm/final.odb build/vmm/final.spef build/vmm/scan_order.txt $(VMM_LAYOUT) \
-	  build/lane/vmm_lane_typical.lib flow/vmm/clocks.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/closure.tcl \
+	  build/lane/vmm_lane_typical.lib flow/vmm/clocks.tcl flow/vmm/trim.tcl flow/vmm/extract.tcl flow/vmm/closure.tcl flow/vmm/violations.tcl \
 	  flow/vmm/eco_route.tcl flow/vmm/closure.sh" \
 	  "build/vmm/closed.odb build/vmm/closed.def build/vmm/closed.spef build/vmm/closure_timing.txt" \
 	  env OUT=build/vmm flow/vmm/closure.sh
