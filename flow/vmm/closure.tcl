@@ -494,6 +494,12 @@ proc repair_round {} {
   repair_slews
   unset_case_analysis [get_ports scan_en]
   repair_tile_input_hold
+  # setup that the moves took away, by sizing only, as in the ECO's finish phase (flow/vmm/eco.tcl): on the top
+  # with the issue decode, the leaf driver that the first round moved towards its loads clocked issue_ready's port
+  # register earlier, and the path from issue_op read -6.2 ps at SS once routed
+  if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+    report_line "closure: setup repair stopped: $message"
+  }
   # hold that sizing took away elsewhere
   if {[catch {repair_timing -hold -hold_margin 2} message]} {
     report_line "closure: hold repair stopped: $message"
