@@ -9,5 +9,5 @@ check-layout-lane: lane-route
 
 check-layout-vmm: vmm-route
 	@mkdir -p build/layout_checks
-	@env LEVEL=vmm DB=build/vmm/closed.odb $(CHECK_LAYOUT) 2>&1 | tee build/layout_checks/vmm.log \
+	@env LEVEL=vmm DB=build/vmm/trimmed.odb $(CHECK_LAYOUT) 2>&1 | tee build/layout_checks/vmm.log \
 	  | grep "^check_layout\|Error"

@@ -2,7 +2,7 @@
 
 # the shift runs on the routed top, or with VMM_SCAN_STAGE=cts on the top after its clock tree
 VMM_SCAN_STAGE ?= route
-VMM_SCAN_DB_route := build/vmm/closed.odb
+VMM_SCAN_DB_route := build/vmm/trimmed.odb
 VMM_SCAN_DB_cts := build/vmm/cts.odb
 
 vmm-scan-shift: vmm-$(VMM_SCAN_STAGE)

@@ -5,15 +5,15 @@ lane-netlist: lane-route
 	  env DB=build/lane/final.odb NETLIST=build/lane/final.v $(OPENROAD) flow/common/netlist.tcl
 
 vmm-netlist: vmm-route
-	@$(STAGE) vmm netlist "build/vmm/closed.odb flow/common/netlist.tcl" build/vmm/final.v \
-	  env DB=build/vmm/closed.odb NETLIST=build/vmm/final.v $(OPENROAD) flow/common/netlist.tcl
+	@$(STAGE) vmm netlist "build/vmm/trimmed.odb flow/common/netlist.tcl" build/vmm/final.v \
+	  env DB=build/vmm/trimmed.odb NETLIST=build/vmm/final.v $(OPENROAD) flow/common/netlist.tcl
 
 # one corner a session, since with several corners loaded the fast view takes the slow clock to output
 vmm-abstract: vmm-route lane-abstract
 	@for corner in slow typical fast; do \
 	  views=build/vmm/vmm_$$corner.lib; \
 	  if [[ $$corner == slow ]]; then views+=" build/vmm/vmm.lef"; fi; \
-	  $(STAGE) vmm abstract_$$corner "build/vmm/closed.odb build/vmm/closed.spef build/lane/vmm_lane_$$corner.lib \
+	  $(STAGE) vmm abstract_$$corner "build/vmm/trimmed.odb build/vmm/closed.spef build/lane/vmm_lane_$$corner.lib \
 	    $(COMMON) flow/vmm/setup.tcl flow/vmm/abstract.tcl" "$$views" \
 	    env OUT=build/vmm CORNER=$$corner $(OPENROAD) flow/vmm/abstract.tcl; \
 	done

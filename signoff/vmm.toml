@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/vmm/synth.v"
-odb = "build/vmm/closed.odb"
+odb = "build/vmm/trimmed.odb"
 gds = "build/vmm/final.gds"
 
 [[mode]]

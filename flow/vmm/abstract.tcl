@@ -4,7 +4,7 @@ set out $::env(OUT)
 set corner $::env(CORNER)
 set_thread_count $threads
 
-read_db $out/closed.odb
+read_db $out/trimmed.odb
 suppress_message STA 1212
 foreach lib [liberty_files [dict get {slow SS typical TT fast FF} $corner] $vts] {
   read_liberty $lib

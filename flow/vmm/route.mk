@@ -40,6 +40,11 @@ vmm-route: vmm-groute
 	  flow/vmm/eco_route.tcl flow/vmm/closure.sh" \
 	  "build/vmm/closed.odb build/vmm/closed.def build/vmm/closed.spef build/vmm/closure_timing.txt" \
 	  env OUT=build/vmm flow/vmm/closure.sh
-	@$(STAGE) vmm gds "build/vmm/closed.def build/lane/final.gds build/lane/vmm_lane.lef flow/vmm/gds.sh" build/vmm/final.gds \
-	  env DESIGN=vmm DEF=build/vmm/closed.def GDS=build/vmm/final.gds flow/vmm/gds.sh
 	@cat build/vmm/closure_timing.txt
+	@$(STAGE) vmm setup_trim "build/vmm/closed.odb build/vmm/closed.spef $(VMM_LAYOUT) build/lane/vmm_lane_typical.lib \
+	  flow/vmm/trim.tcl flow/vmm/setup_trim.tcl" \
+	  "build/vmm/trimmed.odb build/vmm/trimmed.def build/vmm/trim_timing.txt" \
+	  env OUT=build/vmm $(OPENROAD) flow/vmm/setup_trim.tcl
+	@$(STAGE) vmm gds "build/vmm/trimmed.def build/lane/final.gds build/lane/vmm_lane.lef flow/vmm/gds.sh" build/vmm/final.gds \
+	  env DESIGN=vmm DEF=build/vmm/trimmed.def GDS=build/vmm/final.gds flow/vmm/gds.sh
+	@cat build/vmm/trim_timing.txt

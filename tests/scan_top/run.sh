@@ -4,7 +4,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan_top
 build=${SCAN_TOP_BUILD:-$root/build/scan_top}
-db=${SCAN_TOP_DB:-$root/build/vmm/closed.odb}
+db=${SCAN_TOP_DB:-$root/build/vmm/trimmed.odb}
 lane_db=${SCAN_TOP_LANE_DB:-$root/build/lane/final.odb}
 chains=${SCAN_TOP_CHAINS:-$root/build/vmm/scan_order.txt}
 lane_chain=${SCAN_TOP_LANE_CHAIN:-$root/build/lane/scan_chain.txt}
