@@ -102,4 +102,73 @@ That run ended with exit status 0 after one more repair round::
     eco_round_1    setup SS      6.4 ps  tns        0.0 ps  hold FF      2.2 ps  tns        0.0 ps
       latest flop at SS 591.7 ps against the limit of 595 ps
 
-One router violation stays, on net _00859_, after its wires were laid again twice. The closure stage, the own checks and sign-off of the top were not run on this database in this build.
+One router violation stays, on net _00859_, after its wires were laid again twice. The marker::
+
+    violation type: Metal Spacing
+        srcs: net:_00859_ inst:lanes\[3\].u_sram.u_macro
+        bbox = (185.2570, 30.9600) - (185.3280, 30.9840) on Layer M4
+
+_00859_ is a scan net from lanes[3].u_sram.data_q[30] to data_q[31], which crosses SRAM 3 on M6. The router dropped it to M1 through a via stack at x = 185.196 um, 0.13 um west of the SRAM's edge, and the M4 minimum-area patch on that stack reached within 71 nm of the SRAM's obstruction. Laid again alone, the net took the same path each time; detailed routing had left the same marker.
+
+A marker between a net and a macro now also fences its spot for the next route: flow/vmm/violations.tcl writes an obstruction 0.25 um round the marker on its layer, and flow/vmm/eco_route.tcl adds it before the route and takes it out before it writes the database (commit 42f703e). On a copy of this ECO's final database, with _00859_'s wires taken out and the fence in place, one route process (10 min 52 s, eight threads) ended with 0 violations and no obstruction left in the written database.
+
+ECO and closure in make, commits 42f703e and 26c01bb
+----------------------------------------------------
+
+``make signoff THREADS=8`` was then started again in the same checkout at commit 42f703e. Every stage up to vmm-route was up to date, and the ECO ran from the start (02:58 to 04:40). Its figures up to its first repair round are those of the run above; the round's route ended at 1 violation, the nets laid again with the fence gave 0::
+
+    eco: repair round 1, 2 nets routed again, 1 violations
+    eco: the wires of 1 nets named by the violations laid again: _00859_
+    eco route: 1 fences round markers against macros
+    eco route: 0 violations
+    final          setup SS      6.4 ps  tns        0.0 ps  hold FF      2.2 ps  tns        0.0 ps
+      latest flop at SS 591.7 ps against the limit of 595 ps
+
+The closure stage's first round moved one clock leaf driver and mended the slew misses::
+
+    closure eco: 7 pins over their transition limit, 4 register clock pins over 60 ps and 4 over 57 ps at the slowest corner
+    closure: clkbuf_6_26__f_clk_regs/Y moved 18.5 um towards its loads, longest wire 49.6 um to 31.1 um
+    closure: slew repair resized 8 drivers and buffered 12 nets in 3 rounds; 0 pins left over 288.0 ps
+    closure: 35 nets routed again
+    closure_0      setup SS     -6.2 ps  tns       -6.2 ps  hold FF      2.0 ps  tns        0.0 ps
+
+The moved driver clocks issue_ready's port register, which then took its clock earlier, and the path from issue_op[30] into u_sequencer.issue_ready_reg/D read -6.2 ps at SS (capture clock 480.5 ps with the early derate, data 1,543.7 ps). The second round saw the miss, but the closure had no setup repair, so it changed nothing and the closed database kept -6.2 ps. make signoff was stopped while the sign-off of that database ran. The closure's repair rounds now repair setup by sizing only, as the ECO's finish phase does (commit 26c01bb), and make signoff was started again; the ECO was up to date, and the closure ran again from its start. Its first round came out as before, since the estimate before the route showed no miss; the second round's sizing resized 2 cells and swapped pins on 2 (RSZ-0051, RSZ-0043) and sent 5 nets to the router.
+
+
+That route ended at 0 violations, and extraction read::
+
+    closure_1      setup SS     -0.5 ps  tns       -0.5 ps  hold FF      2.0 ps  tns        0.0 ps
+    closure closed: 0 pins over their transition limit, 0 register clock pins over 60 ps and 0 over 57 ps at the slowest corner
+    closure closed: setup -0.5 ps into u_sequencer.issue_ready_reg/D, hold 2.0 ps into u_row_buffers.buffers[2].srams[1].digit[4]_reg/SI
+
+The sizing had read +6.4 ps on its estimate. The own checks that make signoff runs on this closed database (commit 26c01bb) gave, before the run was stopped for the stage below:
+
+- layout targets of the top (layout-vmm): PASS, 7 of 7
+- scan shift through the top's nine chains (scan-step): PASS, 870 s
+- flat timing, SS func: setup +3.5 ps, hold +2.1 ps; SS shift: hold +26.2 ps; FF shift: hold +5.0 ps
+- flat timing, FF func: FAIL, hold -0.3 ps from lanes[4].u_lane/res_out[1]_reg through the tile's output buffer into u_collect.wb_data[193]_reg, with no cell of the top on the path; the top's own timing through the tile's view reads that path above its worst of +2.0 ps
+- latest flip-flop at SS, flat: 591.8 ps at lanes[7].u_sram.write_q_reg/CLK (limit 595 ps); tile insertion 209.5 ps (limit 350 ps)
+- port registers' arrival: 337 of 1,060 outside 565 to 595 ps at SS (541.8 to 590.1 ps) and 222 outside 262.1 to 292.1 ps at FF (277.9 to 312.0 ps)
+- clock-tree slew: 73 pins over 60 ps at SS, 53 at TT, 39 at FF, worst 183.0 ps at SS at clkbuf_2_3__f_u_row_buffers.buffers[2].srams[0].digit_clk/A
+
+Setup by flavour on the closed database, commit 9ebe012
+--------------------------------------------------------
+
+The last setup misses are now mended by a stage of their own on the closed database (flow/vmm/setup_trim.tcl): each path under 3 ps of setup at SS gives its cell with the most hold slack, with scan_en free and at least 10 ps, the next faster threshold voltage, which needs no new wire. Its trimmed.odb and trimmed.def feed the GDS, the sign-off, the hand-off and the own checks. By hand, on the closed database above (1 min 55 s)::
+
+    setup trim: round 0, input10448 BUFx2_ASAP7_75t_L to SL
+    setup trim: 1 cells faster in 1 rounds; setup 3.7 ps into u_sequencer.issue_ready_reg/D, hold 2.0 ps into u_row_buffers.buffers[2].srams[1].digit[4]_reg/SI, hold with scan_en free 2.0 ps into u_row_buffers.buffers[2].srams[1].digit[4]_reg/SI; 0 endpoints under 0 ps
+
+make signoff was started again at commit 9ebe012 at 06:46.
+
+make signoff at commit 9ebe012
+------------------------------
+
+Stages: vmm-eco 1e0a6708, vmm-closure f7a4bf27, vmm-setup_trim 0116d607, vmm-gds d5ddbcf5, on vmm-groute 754115f4 and vmm-route 64bc3fcf. The setup trim swapped the same one cell as by hand and read setup +3.7 ps. Results::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL vmm (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Routing (0 router violations), DRC (0), LVS, slack (setup +6.1 ps at SS, hold +2.0 ps at FF), clocks (register clock slew 51.1 ps at TT, port skew within bounds), electrical and the other layout checks passed. The function of the layout is wrong: equiv and rtl find 5 of 5,210 registers whose next state differs from the synthesized netlist and the RTL, lanes[1,3,5,6,7].u_sram.data_q[12]_reg, and the gate-level simulation of the final netlist fails with "mismatch on READ ctx 0 R row 0" in every test, so the workload for power and drop fails too (and the hand-off's workload). The levels check read "no run of its own has judged this GDS" for vmm_lane, although the lane's own run in the same make signoff passed; not yet looked into. The record check fails since power was not measured.
+
+To find the stage, the sign-off's equiv check alone was run on each saved database through copies of signoff/vmm.toml outside the repository that name that database: place.odb, scan.odb and cts.odb pass; groute.odb, routed.odb, final.odb and closed.odb fail on the same 5 registers. The fault comes in at the global-route stage (flow/vmm/groute.tcl, vmm-groute 754115f4), which had not changed since release 1.2; what in it changes these five registers' logic has not been found yet. The own checks (sta-step) read flat setup +7.6 ps at SS, the same FF func hold miss of -0.3 ps, 337 and 222 port registers outside their windows and 73, 53 and 39 clock-tree pins over 60 ps. The top at this commit is not signed off.

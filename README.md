@@ -10,7 +10,7 @@ Release 1.2 is commit b708e09. `make signoff THREADS=8` rebuilt both levels to G
 
 The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks and the top with 29, in make signoff and again with `signoff run --release`. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished. A second run with the estimate corrected from the extracted wires (scripts/fit_layer_cap), and with repair's incremental routes at global route run without the flag to avoid the router's errors, ended its ECO with 0 router violations, setup +6.5 ps, hold +2.4 ps and the latest flip-flop at 590.8 ps, and with 21 clock-network pins over 60 ps at SS on that database against 104 on the release build's; its closure stage and sign-off have not been run to the end, so it is not in the flow (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow.
 
-Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte and gives SIGNOFF PASS at the current commit. The top has been laid out again with the change through detailed routing and the ECO. The ECO's finish phase crashed in the resizer and was run again by hand, outside make, with the fix now in flow/vmm/eco.tcl; it ended with setup +6.4 ps, hold +2.2 ps, the latest flip-flop at 591.7 ps and 1 router violation (runs/vmm_issue_decode.rst). Its ECO, closure and sign-off have not been run to the end, so the top at the current commit is not signed off, and the table below gives release 1.2's figures, on the RTL before the change, except where a row names the current commit.
+Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte and gives SIGNOFF PASS at the current commit. The top has been laid out again with the change through detailed routing and the ECO. The ECO's finish phase crashed in the resizer and was run again by hand, outside make, with the fix now in flow/vmm/eco.tcl; it ended with setup +6.4 ps, hold +2.2 ps, the latest flip-flop at 591.7 ps and 1 router violation (runs/vmm_issue_decode.rst). make signoff at commit 9ebe012 then built the ECO (with a fence round router markers against macros, 0 router violations), the closure (now with setup repair by sizing) and a last setup-by-flavour stage (flow/vmm/setup_trim.tcl): the lane gives SIGNOFF PASS, and the top SIGNOFF FAIL with routing, DRC, LVS and slack passing (setup +6.1 ps, hold +2.0 ps) but equivalence, RTL equivalence and gate-level simulation failing on 5 registers, lanes[1,3,5,6,7].u_sram.data_q[12]_reg, whose logic changes at the global-route stage (equiv passes on cts.odb and fails on groute.odb; runs/vmm_issue_decode.rst). The cause is not yet found, so the top at the current commit is not signed off, and the table below gives release 1.2's figures, on the RTL before the change, except where a row names the current commit.
 
 ## Targets and measured results
 
@@ -86,4 +86,4 @@ Other targets, by level and stage:
     make vmm-synth vmm-floorplan vmm-place vmm-scan vmm-cts vmm-groute vmm-route vmm-netlist vmm-abstract
     make handoff handoff-views handoff-selftest vmm-bumps check-floorplan check-layout-lane check-layout-vmm sta-checks vmm-scan-shift
 
-Synthesis maps the modules named in a level's delay_modules (the top's issue decode) for delay on their own before the rest, since ABC takes every input to arrive at the clock edge and their inputs come late from the ports. Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/closed.odb with their GDS, DEF and SPEF. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) then reads final.odb with its extracted parasitics and repairs three classes on them: a net with a pin over 90% of its transition limit gets a larger driver where the driver's own output is slow and its inputs can take the larger cell, and otherwise a buffer half way to its slow loads; a clock-tree buffer whose register sinks read within 3 ps of the clock-path limit moves to the point between its source and its loads where its longest wire is shortest; and a tile input under 10 ps of hold through the tile's view gets a hold buffer. It routes what changed, extracts again, repeats once on the new wires if anything is left, and writes closed.odb, closed.def and closed.spef. The ECO's and the closure's phases run in processes of their own (flow/vmm/eco.sh, flow/vmm/closure.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The ECO keeps the clock's wires, and the closure lays again only those of the leaf drivers that it moves. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
+Synthesis maps the modules named in a level's delay_modules (the top's issue decode) for delay on their own before the rest, since ABC takes every input to arrive at the clock edge and their inputs come late from the ports. Each stage writes its database under build/ and is redone only when the content of its inputs changes. The routed databases are build/lane/final.odb and build/vmm/trimmed.odb with their GDS and DEF; the top's SPEF is build/vmm/closed.spef, whose wires the last stage keeps. On the top, vmm-route runs detailed routing into build/vmm/routed.odb and then the post-route ECO (flow/vmm/eco.tcl), which trims the clock and mends hold by changing cells' threshold-voltage flavour (flow/vmm/trim.tcl, no cell or wire moves), then adds slew and hold buffers and repairs setup on the extracted parasitics, routes what changed, repairs again on the final wires while setup or hold misses, and writes final.odb. The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) then reads final.odb with its extracted parasitics and repairs three classes on them: a net with a pin over 90% of its transition limit gets a larger driver where the driver's own output is slow and its inputs can take the larger cell, and otherwise a buffer half way to its slow loads; a clock-tree buffer whose register sinks read within 3 ps of the clock-path limit moves to the point between its source and its loads where its longest wire is shortest; and a tile input under 10 ps of hold through the tile's view gets a hold buffer; setup that these changes take away is repaired by sizing only. It routes what changed, extracts again, repeats once on the new wires if anything is left, and writes closed.odb, closed.def and closed.spef. The last stage (flow/vmm/setup_trim.tcl) mends the setup misses left on those extracted wires by giving cells on the failing paths a faster threshold voltage where hold keeps 10 ps with scan_en free, which moves no cell or wire, and writes trimmed.odb and trimmed.def, from which the GDS, the sign-off, the hand-off and the own checks are made. The ECO's and the closure's phases run in processes of their own (flow/vmm/eco.sh, flow/vmm/closure.sh), and each detailed route in a new one (flow/vmm/eco_route.tcl), since a second route in one session begins from the state that the first left. Where a route leaves violations, the nets that the router's markers name are laid again, and a marker between a net and a macro also fences its spot on that layer for the next route with an obstruction that is taken out before the database is written (flow/vmm/violations.tcl). It extracts a copy of its database in a child process (flow/vmm/extract.tcl), since extraction drops the router's patches from the database that it reads. The ECO keeps the clock's wires, and the closure lays again only those of the leaf drivers that it moves. make handoff collects the GDS, LEF, Liberty for each corner (written one corner a session), netlist, SPEF and stand-alone SDC of both levels, timing and static drop reports, and the slice placement script with its map, in build/handoff with a manifest (doc/integration.rst). make handoff-selftest shows each of the hand-off's own checks refusing a bad input. `scripts/sta_checks boundary` times each class of path across the tiles' boundary through their Liberty views, for comparison with the flat sessions. build/ may be a link to a cache folder.
