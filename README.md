@@ -42,7 +42,7 @@ All figures come from the release 1.2 build at commit b708e09 (runs/release_1_2.
 | top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
 | top at commit 6f5e419, global routing | setup and hold >= 0, 595 ps | setup +10.1 ps, hold -8.4 ps at FF, overflow 0, latest flip-flop 630.2 ps, 79 clock-tree pins over 60 ps (not signed off) | vmm-groute 754115f4 |
-| top at commit 6f5e419, detailed routing, extracted | setup and hold >= 0, 595 ps, clean routing | 13 router violations, setup -44.0 ps, hold -27.5 ps at FF, latest flip-flop 610.4 ps; after the ECO, run by hand from its finish phase, 1 router violation, setup +6.4 ps, hold +2.2 ps, latest flip-flop 591.7 ps (closure and sign-off not run; not signed off) | vmm-route 64bc3fcf and its ECO's log |
+| top at commit 6f5e419, detailed routing, extracted | setup and hold >= 0, 595 ps, clean routing | 13 router violations, setup -44.0 ps, hold -27.5 ps at FF, latest flip-flop 610.4 ps; after the ECO in make (commit 42f703e), 0 router violations, setup +6.4 ps, hold +2.2 ps, latest flip-flop 591.7 ps; after closure and setup trim (commit 9ebe012), sign-off setup +6.1 ps, hold +2.0 ps, routing, DRC and LVS pass, equivalence fails on 5 registers (SIGNOFF FAIL; not signed off) | vmm-route 64bc3fcf, vmm-eco 1e0a6708, vmm-closure f7a4bf27, vmm-setup_trim 0116d607, signoff vmm (whole) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in make signoff of the release 1.2 build and with --release on it; 28 with --record on the same database in the closure clone; 30 with --release under the command's version 1.6d | signoff vmm (whole, --record, --release) |
 
 Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
