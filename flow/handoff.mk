@@ -138,7 +138,8 @@ verdict = signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1) >
 signoff-verdict-lane: lane-route
 	@$(call step,verdict-lane,{ $(call verdict,lane); })
 
-signoff-verdict-vmm: vmm-route lane-abstract
+# the top's levels check and its power read the lane's own run, so that run ends first
+signoff-verdict-vmm: vmm-route lane-abstract signoff-verdict-lane
 	@$(call step,verdict-vmm,{ $(call verdict,vmm); })
 
 signoff-handoff-step: handoff

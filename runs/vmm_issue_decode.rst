@@ -171,4 +171,18 @@ Stages: vmm-eco 1e0a6708, vmm-closure f7a4bf27, vmm-setup_trim 0116d607, vmm-gds
 
 Routing (0 router violations), DRC (0), LVS, slack (setup +6.1 ps at SS, hold +2.0 ps at FF), clocks (register clock slew 51.1 ps at TT, port skew within bounds), electrical and the other layout checks passed. The function of the layout is wrong: equiv and rtl find 5 of 5,210 registers whose next state differs from the synthesized netlist and the RTL, lanes[1,3,5,6,7].u_sram.data_q[12]_reg, and the gate-level simulation of the final netlist fails with "mismatch on READ ctx 0 R row 0" in every test, so the workload for power and drop fails too (and the hand-off's workload). The levels check read "no run of its own has judged this GDS" for vmm_lane, although the lane's own run in the same make signoff passed; not yet looked into. The record check fails since power was not measured.
 
-To find the stage, the sign-off's equiv check alone was run on each saved database through copies of signoff/vmm.toml outside the repository that name that database: place.odb, scan.odb and cts.odb pass; groute.odb, routed.odb, final.odb and closed.odb fail on the same 5 registers. The fault comes in at the global-route stage (flow/vmm/groute.tcl, vmm-groute 754115f4), which had not changed since release 1.2; what in it changes these five registers' logic has not been found yet. The own checks (sta-step) read flat setup +7.6 ps at SS, the same FF func hold miss of -0.3 ps, 337 and 222 port registers outside their windows and 73, 53 and 39 clock-tree pins over 60 ps. The top at this commit is not signed off.
+To find the stage, the sign-off's equiv check alone was run on each saved database through copies of signoff/vmm.toml outside the repository that name that database: place.odb, scan.odb and cts.odb pass; groute.odb, routed.odb, final.odb and closed.odb fail on the same 5 registers. The fault comes in at the global-route stage (flow/vmm/groute.tcl, vmm-groute 754115f4), which had not changed since release 1.2. The own checks (sta-step) read flat setup +7.6 ps at SS, the same FF func hold miss of -0.3 ps, 337 and 222 port registers outside their windows and 73, 53 and 39 clock-tree pins over 60 ps. The top at this commit is not signed off.
+
+Scan reorder at global route
+----------------------------
+
+The fan-in cone of lanes[1].u_sram.data_q[12]_reg/D was walked back through every driver in cts.odb and in groute.odb and compared with buffers left out. One leaf differed: the B1 input of the OA222 _21188_ came from u_operand.row[76]_reg in cts.odb and from u_collect.wb_data[41]_reg in groute.odb. The nets round the repeater wire11452::
+
+    cts     _02035_   u_operand.row[76]_reg/QN  wire11452/A
+            _01118_   u_collect.wb_data[41]_reg/QN  u_collect.wb_data[43]_reg/SI  _22138_/A
+    groute  _02035_   u_operand.row[76]_reg/QN  u_operand.row[78]_reg/SI
+            _01118_   u_collect.wb_data[41]_reg/QN  _22138_/A  wire12236/A, six repeaters on to wire11452/A
+
+u_operand.row[76] was the last flop of chain 7 before global routing, and scan_out[7] was reached from it through wire11452, a repeater that placement's repair had put on the flop's output and that also drives its functional loads. The chains' reorder along the clock tree (reorder_top_chains in flow/vmm/chains.tcl) finds the pin that takes the chain's new last flop by walking back from the scan output through every buffer, so it walked through wire11452 and moved that repeater's input, with the functional fanout behind it, to the new last flop, u_collect.wb_data[41]. The chain itself was still right, so the stage's own chain check passed. Traced forward in cts.odb, wire11452's output reaches exactly the D pins of the five failing registers, besides the way to scan_out[7]. The walk now stops at a net that has a load other than the way to the port (scan_output_sink in flow/vmm/chains.tcl); on cts.odb it then gives wire11450/A for scan_out[7], a repeater that drives only that way, and the same pins as before for the other seven chains. The global route was run again with the change (vmm-groute on the same cts.odb, setup +10.1 ps and hold -8.4 ps at repair as before), and the sign-off's equiv check alone on its groute.odb, through a copy of signoff/vmm.toml outside the repository, gave ``PASS  equiv        6 of 6 items passed``.
+
+The levels check failed since make signoff ran the top's sign-off beside the lane's, whose report was written while the top's run went on. The top's sign-off step now waits for the lane's (flow/handoff.mk).

@@ -364,7 +364,9 @@ proc remove_unloaded_buffers {} {
   return $removed
 }
 
-# the pin that takes the chain's last flop towards its scan output: the first buffer's input, or the port itself
+# the pin that takes the chain's last flop towards its scan output: the input of the first buffer that drives only
+# the way to the port, or the port itself; a buffer whose net has other loads also carries the last flop's
+# functional fanout, so it stays on that flop
 proc scan_output_sink {scan_out} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $scan_out]
@@ -374,6 +376,11 @@ proc scan_output_sink {scan_out} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "scan: $scan_out has no driver"
+    }
+    set loads [expr {[llength [$net getBTerms]] + \
+      [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]}]
+    if {$loads != 1} {
+      return $sink
     }
     set inst [$driver getInst]
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {

@@ -78,7 +78,7 @@ The sign-off of the whole design, which takes hours and runs outside CI:
 
     make signoff THREADS=8
 
-It rebuilds both levels to GDS and their hand-off views, runs `signoff run` on the lane and on the top, and runs the project's own checks: the layout targets on both final databases (scripts/check_layout), flat timing across the hierarchy with the insertion delay and port register limits and the clock-path slew at SS, TT and FF (scripts/sta_checks), the scan shift simulations of the tile and of the top, and the four-state reset simulation. Each of these steps starts as soon as its inputs are built, up to SIGNOFF_JOBS (3) at a time, so the lane's sign-off runs while the top is laid out; flat timing runs STA_JOBS (3) corner sessions at once. Every step runs even when another fails, and the target lists each step's result at the end. It fails unless every level gives SIGNOFF PASS and every own check passes.
+It rebuilds both levels to GDS and their hand-off views, runs `signoff run` on the lane and on the top, and runs the project's own checks: the layout targets on both final databases (scripts/check_layout), flat timing across the hierarchy with the insertion delay and port register limits and the clock-path slew at SS, TT and FF (scripts/sta_checks), the scan shift simulations of the tile and of the top, and the four-state reset simulation. Each of these steps starts as soon as its inputs are built, up to SIGNOFF_JOBS (3) at a time, so the lane's sign-off runs while the top is laid out, and the top's sign-off waits for it, since its levels check and its power read the lane's own run; flat timing runs STA_JOBS (3) corner sessions at once. Every step runs even when another fails, and the target lists each step's result at the end. It fails unless every level gives SIGNOFF PASS and every own check passes.
 
 Other targets, by level and stage:
 
