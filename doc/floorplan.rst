@@ -420,7 +420,7 @@ Scan chains
 
 Nine chains are stitched by placement after detailed placement. Chains 0 to 7 each run through the tile of the same number, whose scan_in pin takes the chain's scan_in port as in the RTL, and then through a band of the top's clk flip-flops, so that each has 1,464 or 1,465 flip-flops. Chain 8 holds the 27 ring_clk flip-flops and ends on a ring output register. No chain ends on a synchronizer's first stage: where a band would, its last flip-flop that is not one moves to the end. Every later stage traces the chains against their list. tests/scan_top shifts random bits through all nine chains at once in the gate-level netlists of the top and the tiles.
 
-At stitching each band is snaked down from its tile to its scan_out port. Once the clock is balanced at global routing, each band is reordered along the clock tree: its flip-flops are sorted depth first by the tree's cells from the root to their leaf driver, siblings latest first, and the flip-flops of one leaf are walked from the nearest. A shift then mostly stays under one leaf driver, and otherwise passes to a near branch whose unshared clock path, and so the derate that hold must cover, is short. The snaked order crossed leaf groups at almost every flip-flop and needed 5,790 hold buffers on scan inputs. The reordered list is build/vmm/scan_order.txt, which the later stages and tests/scan_top read.
+At stitching each band is snaked down from its tile to its scan_out port. Once the clock is balanced at global routing, each band is reordered along the clock tree: its flip-flops are sorted depth first by the tree's cells from the root to their leaf driver, siblings latest first, and the flip-flops of one leaf are walked from the nearest. A shift then mostly stays under one leaf driver, and otherwise passes to a near branch whose unshared clock path, and so the derate that hold must cover, is short. The snaked order crossed leaf groups at almost every flip-flop and needed 5,790 hold buffers on scan inputs. When a band's last flip-flop changes, only the buffers that lead to nothing but its scan_out port move to the new one, since a repeater on the old last flip-flop's output can also carry that flip-flop's functional loads. The reordered list is build/vmm/scan_order.txt, which the later stages and tests/scan_top read.
 
 Clock tree
 ~~~~~~~~~~

@@ -386,3 +386,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 13 router violations after detailed routing, 1 after the ECO's first route and 1 after the ECO
      - 19,138 cells after synthesis; 1,637 hold buffers; latest flip-flop 630.2 ps at global routing, 610.4 ps extracted, 591.5 ps after the ECO's trim, 591.7 ps after the ECO; 79 clock pins over 60 ps at global routing
      - vmm_issue_decode.rst
+   * - make signoff: vmm-eco 1e0a6708, vmm-closure f7a4bf27, vmm-setup_trim 0116d607 on vmm-groute 754115f4 and vmm-route 64bc3fcf
+     - 9ebe012
+     - sign-off; SIGNOFF FAIL on equiv, rtl and gatesim (5 registers changed at global route by the scan reorder), and on power, ir, levels and record that follow
+     - +6.1 ps extracted
+     - 0
+     - +2.0 ps extracted; flat -0.3 ps at FF func
+     - 0
+     - 0 router violations after the ECO and the closure; sign-off routing, DRC and LVS pass
+     - 27,719 cells, 52.76%; 337 and 222 port registers outside their windows, 73 clock-tree pins over 60 ps at SS
+     - vmm_issue_decode.rst
