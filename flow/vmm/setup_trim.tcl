@@ -29,12 +29,15 @@ foreach corner $corners {
   read_liberty -corner $corner [macro_liberty $sram]
   read_liberty -corner $corner [dict get $tile_views $corner]
 }
-set ::clock_tree_built 1
-read_constraints $sdc_files
-set_propagated_clock [all_clocks]
+# the wires come before the constraints, since the port delays count from the register nearest the clock's mean
+# arrival, which is chosen as the constraints are read; chosen without wires it was a register 12 ps earlier than
+# the sign-off's, and issue_op[30] to issue_ready's register read +10.2 ps here and -1.4 ps at sign-off
 foreach corner $corners {
   read_spef -corner $corner $out/closed.spef
 }
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_propagated_clock [all_clocks]
 
 proc report_line {line} {
   global report
