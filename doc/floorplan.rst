@@ -466,7 +466,7 @@ Fill goes in before detailed routing, which runs on eight threads and stops afte
 
 The ECO stage works on the routed database with its extracted parasitics. It first trims the clock by flavour (flow/vmm/trim.tcl): a clock buffer that serves only flip-flops takes a slower or faster threshold voltage, which moves its registers by a few ps at SS without moving a cell or a wire, since the three flavours share one layout. The search brings the port registers towards their windows at SS and FF and keeps every other flip-flop at 592 ps or less; the two windows pull against each other, since a step of flavour moves FF by about a third of SS. Then cells with 25 ps of setup slack take a slower flavour where hold misses. Only then does it remove the fill and run repair_design (10% margins on slew and capacitance) and setup and hold repair with the scan enable free, place the new and resized cells, and route the changed nets again incrementally. For more than 600 nets it lays every signal wire but the clock's again from the global route's guides. Violations left after a route have the nets that their markers name laid again and routed in a new process, twice at most, and only more than 50 left after that make it lay every signal wire again: the sixth top's incremental route ended at 1 violation, which twelve more rounds on unchanged wires kept and one net laid again cleared (runs/vmm_sixth_route.rst). A marker between a net and a macro also fences its spot: a routing obstruction 0.25 um round the marker, on its layer, that the next route process adds before it routes and takes out before it writes the database (flow/vmm/violations.tcl, used by the closure stage too). On the top with the issue decode, a scan net crossing SRAM 3 kept one M4 spacing violation against the SRAM's edge through two such routes without the fence, since it was laid again on the same path each time, and none with it (runs/vmm_issue_decode.rst). Each detailed route of the ECO runs in a new process (flow/vmm/eco.sh drives the phases of flow/vmm/eco.tcl and the routes of flow/vmm/eco_route.tcl), since the router keeps its state between calls in one session: on the sixth top a route stopped by DRT-1231 (a pin of an unchanged flip-flop with no access point inside the worker that routed its net again) left its markers and half-done round, and the next call in that session began from them and stalled at 2,798 violations. A cell so named is now listed, and the next process routes the unrouted database afresh without the wires of that cell's nets. Extraction runs on a copy of the database in a child process (flow/vmm/extract.tcl), since extract_parasitics drops the detailed router's patches from the database that it reads, and the fifth top's ECO, which extracted in its own session and wrote the database after, lost 18,633 Min_Area patches on M2 and failed the sign-off's routing, DRC and LVS. After extraction it repairs again while setup or hold misses, by sizing for setup and with hold buffers, in up to two rounds that route only what they change, since the router can lay a changed net far round the middle cluster (runs/vmm_fifth_route.rst). Hold is then mended by flavour once more, and the result is the final database. The clock keeps its wires throughout: on the second routed top a clock balance in the ECO changed about 300 cells, and the incremental route of 1,135 nets stalled at 889 violations in the middle cluster (runs/vmm_second_signoff.rst); on the fourth, 305 hold and 57 slew buffers, 722 nets, stalled at 2,597 (runs/vmm_fourth_route.rst).
 
-The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) reads the ECO's database with its extracted parasitics and repairs, on those wires, three classes that the ECO's estimates missed on the sixth top (runs/vmm_closure.rst). A net with a pin over 90% of its transition limit at SS takes a larger driver of the same function and flavour where the driver's own output is slow, kept only if the driver's inputs stay within the limit, and otherwise a BUFx6f half way from the driver to its slow loads, since the delay of a wire alone falls with the square of its length. A clock-tree buffer whose register sinks read over 57 ps at the slowest corner moves to the point between its source and its loads where its longest wire is shortest, if that shortens it by 5 um or more. A tile input with less than 10 ps of hold through the tile's view at FF gets a BUFx2 ahead of it where setup leaves 40 ps, since flat timing read the path from scan_in[7] into lane 7's first scan flip-flop 8.3 ps lower than this stage's timing through the view. Setup that these changes take away is repaired by sizing only (repair_timing without buffering, gate cloning or buffer removal), as in the ECO's finish phase: on the top with the issue decode, the first round's move of a leaf driver clocked issue_ready's port register earlier, and the path from issue_op then read -6.2 ps at SS once routed (runs/vmm_issue_decode.rst). The stage then places only what changed, routes it in a process of its own, extracts a copy and repeats once more while a pin is over its limit or setup or hold misses, and ends with hold by flavour as the ECO does. Its repair_timing -hold estimates the wires itself, and after the first route it read the worst hold at +2.1 ps where extraction gave -1.0 ps. A last stage (flow/vmm/setup_trim.tcl) reads the closed database with its parasitics and mends setup under 3 ps at SS by flavour: on each failing path, the cell with the most hold slack (with scan_en free, at least 10 ps) takes the next faster threshold voltage, round by round, which needs no new wire. Its trimmed.odb and trimmed.def are the top's final database and DEF.
+The closure stage (flow/vmm/closure.tcl, driven by flow/vmm/closure.sh) reads the ECO's database with its extracted parasitics and repairs, on those wires, three classes that the ECO's estimates missed on the sixth top (runs/vmm_closure.rst). A net with a pin over 90% of its transition limit at SS takes a larger driver of the same function and flavour where the driver's own output is slow, kept only if the driver's inputs stay within the limit, and otherwise a BUFx6f half way from the driver to its slow loads, since the delay of a wire alone falls with the square of its length. A clock-tree buffer whose register sinks read over 57 ps at the slowest corner moves to the point between its source and its loads where its longest wire is shortest, if that shortens it by 5 um or more. A tile input with less than 10 ps of hold through the tile's view at FF gets a BUFx2 ahead of it where setup leaves 40 ps, since flat timing read the path from scan_in[7] into lane 7's first scan flip-flop 8.3 ps lower than this stage's timing through the view. Setup that these changes take away is repaired by sizing only (repair_timing without buffering, gate cloning or buffer removal), as in the ECO's finish phase: on the top with the issue decode, the first round's move of a leaf driver clocked issue_ready's port register earlier, and the path from issue_op then read -6.2 ps at SS once routed (runs/vmm_issue_decode.rst). The stage then places only what changed, routes it in a process of its own, extracts a copy and repeats once more while a pin is over its limit or setup or hold misses, and ends with hold by flavour as the ECO does. Its repair_timing -hold estimates the wires itself, and after the first route it read the worst hold at +2.1 ps where extraction gave -1.0 ps. A last stage (flow/vmm/setup_trim.tcl) reads the closed database with its parasitics, before the constraints so that the port delays count from the same register as at sign-off, and mends setup under 3 ps at SS by flavour: on each failing path, the cell with the most hold slack (with scan_en free, at least 10 ps) takes the next faster threshold voltage, round by round, which needs no new wire. Its trimmed.odb and trimmed.def are the top's final database and DEF.
 
 Power grid
 ~~~~~~~~~~

@@ -198,7 +198,7 @@ The port budgets count from the clock's mean arrival at the block's registers, w
 
 Each generated SDC names the register from which its port delays count and its arrival at that corner, in a comment above each port delay. The timing reports give the arrival at all port registers, at the tiles' clock pins and at the SRAMs' clock pins, early and late at SS and FF.
 
-Figures from the closed top (vmm-closure bbd6b5b1, runs/vmm_closure.rst), from the hand-off's timing reports (late arrival at SS, early at FF, with the derates) and from flat timing for the tiles' flip-flops:
+Figures from the final top at commit bc5b700 (vmm-setup_trim e47572c2, runs/vmm_issue_decode.rst), from the hand-off's timing reports (late arrival at SS, early at FF, with the derates) and from flat timing for the tiles' flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -207,17 +207,17 @@ Figures from the closed top (vmm-closure bbd6b5b1, runs/vmm_closure.rst), from t
      - arrival at SS
      - arrival at FF
    * - port registers
-     - 550.3 to 587.2 ps, 214 of 1,060 outside 565 to 595 ps
-     - 277.8 to 307.2 ps, 62 outside 264.4 to 294.4 ps
+     - 540.3 to 590.9 ps, 297 of 1,060 outside 565 to 595 ps
+     - 278.1 to 312.0 ps, 251 outside 262.2 to 292.2 ps
    * - SRAM clock pins
-     - 408.0 to 433.0 ps
-     - 206.8 to 231.9 ps
+     - 405.1 to 438.8 ps
+     - 206.5 to 235.2 ps
    * - tile clock pins
-     - 364.9 to 388.0 ps
-     - 184.3 to 215.1 ps
+     - 361.1 to 378.4 ps
+     - 181.5 to 207.6 ps
    * - tiles' flip-flops
-     - mean 568.0 ps, latest 594.1 ps
-     - mean 294.4 ps
+     - mean 566.2 ps, latest 591.5 ps over all flip-flops
+     - mean 292.2 ps
 
 The SRAMs are clocked about 150 ps before the flip-flops at SS on purpose, so that their inputs' 50 ps hold time needs no buffers.
 
@@ -421,7 +421,7 @@ flow/handoff/ir.tcl analyses each rail with OpenROAD's analyze_power_grid at SS 
    * - a cell inside a tile
      - 2% in all, the top's share and the tile's own
 
-The reports give the power by group, the worst drop and its share of the supply on each rail, and the ten worst cells. Figures of the project's sign-off, from the run records: the tile dropped 0.32% at 6.52 mW on the workload (runs/lane_route_signoff.rst), and the fourth routed top, in the release run, dropped 1.547% on VSS, over the top's 1.5%, at the SRAM of lane 0, while VDD passed (runs/release_1_0.rst). The hand-off's own drop reports, with the workload's activity at each corner, read VDD 1.20% and VSS 1.80% at SS, and VDD 1.16% and VSS 1.31% at FF. On the sixth routed top (release 1.1 build) and on the closed top after it the sign-off's drop reads VDD 0.92% and VSS 1.38%, within the top's 1.5%, and the hand-off's own reads VDD 1.00% and VSS 1.59% at SS and VDD 0.95% and VSS 1.23% at FF (runs/handoff.rst).
+The reports give the power by group, the worst drop and its share of the supply on each rail, and the ten worst cells. Figures of the project's sign-off, from the run records: the tile dropped 0.32% at 6.52 mW on the workload (runs/lane_route_signoff.rst), and the fourth routed top, in the release run, dropped 1.547% on VSS, over the top's 1.5%, at the SRAM of lane 0, while VDD passed (runs/release_1_0.rst). The hand-off's own drop reports, with the workload's activity at each corner, read VDD 1.20% and VSS 1.80% at SS, and VDD 1.16% and VSS 1.31% at FF. On the sixth routed top (release 1.1 build) and on the closed top after it the sign-off's drop reads VDD 0.92% and VSS 1.38%, within the top's 1.5%, and the hand-off's own reads VDD 1.00% and VSS 1.59% at SS and VDD 0.95% and VSS 1.23% at FF (runs/handoff.rst). On the final top with the issue decode (runs/vmm_issue_decode.rst) the sign-off's drop reads VDD 1.05% and VSS 1.39%.
 
 Register placement
 ------------------
@@ -448,4 +448,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open on the top's final database, the closed top (vmm-closure bbd6b5b1, runs/vmm_closure.rst): port register arrival (214 of 1,060 outside the window at SS, 62 at FF) and the clock-tree slew (104 pins over 60 ps at SS, 53 at TT, 47 at FF). On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. The release 1.2 build (runs/release_1_2.rst) rebuilt the closed top from a clean clone, byte for byte, and the views that make handoff builds come from it. Figures that this document gives as release 1.0's come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top's final database (vmm-setup_trim e47572c2 at commit bc5b700, runs/vmm_issue_decode.rst): port register arrival (297 of 1,060 outside the window at SS, 251 at FF) the clock-tree slew (73 pins over 60 ps at SS, 53 at TT, 43 at FF), and the hand-off's check of the top's stand-alone SDC for func at SS, which finds other slacks than the project's constraints at 17 issue_op ports, so make handoff stops there. On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. Figures that this document gives as release 1.0's come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.

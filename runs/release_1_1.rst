@@ -40,7 +40,7 @@ The top's ir check failed only on its pending row, which nothing failed under an
 
 `signoff run signoff/lane.toml --release` in a second clone of commit efbec3a, with build/ linked to this build, gave ``SIGNOFF PASS lane: 27 passed`` (537 s), and `signoff run signoff/lane.toml --record` there gave ``SIGNOFF PASS lane: 26 passed`` (the record check not applicable, 374 s), with the lane's figures in runs/signoff.csv unchanged (setup +3.7 ps, hold +8.0 ps, 6.52 mW).
 
-runs/vmm_route.png is the picture that flow/common/picture.tcl draws of this build's build/vmm/final.odb.
+flow/common/picture.tcl drew this build's build/vmm/final.odb as runs/vmm_route.png, the file at commit 068b027; the file now shows the top of runs/vmm_issue_decode.rst.
 
 With signoff/pending brought up to date (commit efbec3a: the drop's row off, rows for the clock pins and for the own checks' new figures), `signoff run signoff/vmm.toml --record` in that second clone (-j 4, 2,427 s) gave::
 

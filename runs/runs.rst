@@ -396,3 +396,23 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0 router violations after the ECO and the closure; sign-off routing, DRC and LVS pass
      - 27,719 cells, 52.76%; 337 and 222 port registers outside their windows, 73 clock-tree pins over 60 ps at SS
      - vmm_issue_decode.rst
+   * - make signoff: vmm-groute 92bcdf64, vmm-route b5a48ad7, vmm-eco e2a95a25, vmm-closure 8e8f2ab1 with the scan reorder mended
+     - aff4898
+     - sign-off; SIGNOFF FAIL on slack alone (issue_op[30] to issue_ready's register)
+     - +10.1 ps at global routing, -31.9 ps extracted after detailed routing, +11.1 ps after the ECO, -1.4 ps at sign-off
+     - -0.0014 ns at sign-off
+     - +2.2 ps extracted; flat 0.0 ps at FF func
+     - 0
+     - 54 router violations after detailed routing, 0 after the ECO and the closure; sign-off routing, DRC and LVS pass
+     - 27,631 cells, 52.75%; 297 and 251 port registers outside their windows, 73 clock-tree pins over 60 ps at SS
+     - vmm_issue_decode.rst
+   * - make signoff: vmm-setup_trim e47572c2 on the same closed top, the trim reading its wires before its constraints
+     - bc5b700
+     - sign-off; SIGNOFF PASS on both levels (top 30 checks); hand-off stopped at its SDC check
+     - +4.9 ps at sign-off, +5.9 ps flat
+     - 0
+     - +2.2 ps extracted; flat 0.0 ps at FF func
+     - 0
+     - sign-off routing, DRC and LVS pass
+     - 27,631 cells, 52.75%; 3 cells faster by the trim
+     - vmm_issue_decode.rst

@@ -2,50 +2,48 @@
 
 Rishiri-VMM is the Montgomery modular-multiply lane array of a server core's vector unit, in ASAP7 at 900 MHz. Eight hardened lane tiles, each with a 52x52 radix-4 Booth multiplier and a 116-bit carry-save accumulator, sit in a row under a top level that sequences the work, broadcasts one limb a cycle to all lanes and collects results. Eight 256x64 SRAMs along the south edge hold the operands of four 4096-bit contexts, so that a context can be saved and restored between instructions without its operands leaving the block.
 
-<img src="runs/vmm_route.png" width="640" alt="closed top level (vmm-closure bbd6b5b1, commit 006f816): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
+<img src="runs/vmm_route.png" width="640" alt="final top level (vmm-setup_trim e47572c2, commit bc5b700): eight lane tiles, the SRAM row along the south edge and the sequencer between SRAMs 3 and 4">
 
 The planned size is corrected from the first estimate: each lane synthesizes to 17,779 cells at a 52-bit digit, the widest that the requirements accept, so a lane is planned at about 18,000 cells rather than 26,000 and the block at about 162,000 synthesized cells rather than 224,000. No logic is added to fill the estimate and no function is cut. The cell ceilings are 36,000 a lane and 32,000 for the top's own cells, and the outlines are fixed at 45.846 by 91.692 um for the lane and 473.958 by 179.820 um for the top.
 
 Release 1.2 is commit b708e09. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone of that commit with build/ empty (runs/release_1_2.rst), and every database came out byte for byte as the closed top's. The closed top is the sixth routed top (a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own, runs/vmm_sixth_route.rst) with a closure stage on the extracted wires after the ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. Release 1.1 (commit 068b027, runs/release_1_1.rst) built the sixth top without the closure stage, and release 1.0 (commit 1bc68cb, runs/release_1_0.rst) the fourth top.
 
-The design is not signed off. Both levels give SIGNOFF PASS in the release build: the lane with 27 checks and the top with 29, in make signoff and again with `signoff run --release`. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains, the four-state reset check and the hand-off pass. Two fail, so make signoff fails its own-check step: 214 of 1,060 port registers lie outside their window at SS and 62 at FF, and 104 clock-tree pins are over 60 ps at SS (53 at TT, 47 at FF). Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished. A second run with the estimate corrected from the extracted wires (scripts/fit_layer_cap), and with repair's incremental routes at global route run without the flag to avoid the router's errors, ended its ECO with 0 router violations, setup +6.5 ps, hold +2.4 ps and the latest flip-flop at 590.8 ps, and with 21 clock-network pins over 60 ps at SS on that database against 104 on the release build's; its closure stage and sign-off have not been run to the end, so it is not in the flow (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow.
+The design is not signed off. Both levels give SIGNOFF PASS in make signoff at commit bc5b700: the lane with 28 checks and the top with 30 (runs/vmm_issue_decode.rst). Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains and the four-state reset check pass. The hand-off stopped at its check of the top's stand-alone SDC for func at SS, which gives other port slacks than the project's constraints at 17 issue_op ports (by 0.17 ps, and by 4.1 ps at issue_op[6], 6.085 ps against 1.953 ps); the cause is not yet found, and the same check passed on this layout before the setup trim's 3 cells changed (commit aff4898). Two own checks fail as well, so make signoff fails its own-check steps: 297 of 1,060 port registers lie outside their window at SS and 251 at FF, and 73 clock-tree pins are over 60 ps at SS (53 at TT, 43 at FF). The release 1.2 build had 214 and 62 outside and 104, 53 and 47 pins over. Both have missed after three or more different attempts at the clock tree and the ECO, and stand in signoff/pending with their best figures and causes. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins are mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted; its ECO stopped unfinished. A second run with the estimate corrected from the extracted wires (scripts/fit_layer_cap), and with repair's incremental routes at global route run without the flag to avoid the router's errors, ended its ECO with 0 router violations, setup +6.5 ps, hold +2.4 ps and the latest flip-flop at 590.8 ps, and with 21 clock-network pins over 60 ps at SS on that database against 104 on the release build's; its closure stage and sign-off have not been run to the end, so it is not in the flow (runs/vmm_resistance_aware.rst). A seventh attempt mended every slow clock-network pin on the routed top at the closure stage, by repeaters ahead of the slow loads and then by repeaters in place of the delay chains' heads: 26 and 35 pins stayed over at SS, but the latest flip-flop rose to 653.4 and 683.7 ps, since each added stage costs 23 to 39 ps with 3.9 ps left under 595 ps, and each clock net routed again among the finished wires came out longer and on lower layers (runs/vmm_clock_repeaters.rst). None of these is in the flow.
 
-Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte and gives SIGNOFF PASS at the current commit. The top has been laid out again with the change through detailed routing and the ECO. The ECO's finish phase crashed in the resizer and was run again by hand, outside make, with the fix now in flow/vmm/eco.tcl; it ended with setup +6.4 ps, hold +2.2 ps, the latest flip-flop at 591.7 ps and 1 router violation (runs/vmm_issue_decode.rst). make signoff at commit 9ebe012 then built the ECO (with a fence round router markers against macros, 0 router violations), the closure (now with setup repair by sizing) and a last setup-by-flavour stage (flow/vmm/setup_trim.tcl): the lane gives SIGNOFF PASS, and the top SIGNOFF FAIL with routing, DRC, LVS and slack passing (setup +6.1 ps, hold +2.0 ps) but equivalence, RTL equivalence and gate-level simulation failing on 5 registers, lanes[1,3,5,6,7].u_sram.data_q[12]_reg, whose logic changes at the global-route stage (equiv passes on cts.odb and fails on groute.odb; runs/vmm_issue_decode.rst). The cause is not yet found, so the top at the current commit is not signed off, and the table below gives release 1.2's figures, on the RTL before the change, except where a row names the current commit.
+Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte. The top was laid out again with the change from synthesis, so no ECO script or metal patch was written for it. Four changes to the top's flow came with that layout: the ECO's and the closure's routes fence a router marker between a net and a macro, the closure repairs setup by sizing, a last stage mends setup by threshold-voltage flavour on the wires as sign-off reads them, and the scan reorder at global routing leaves a repeater that also carries functional loads on its flip-flop.
 
 ## Targets and measured results
 
-All figures come from the release 1.2 build at commit b708e09 (runs/release_1_2.rst): lane-route 3d380505 and the top's stages vmm-groute 5e023a15, vmm-route 3aded9a1 and the ECO and closure stages after them, whose databases equal the closed top's of runs/vmm_closure.rst. The sign-off figures in runs/signoff.csv were recorded on those same databases (the lane in the release 1.1 build, the top in the closure clone).
+All figures come from make signoff at commit bc5b700 (runs/vmm_issue_decode.rst): lane-route 3d380505, byte for byte the release 1.2 tile, and the top's stages vmm-synth 15bcf8a7, vmm-groute 92bcdf64, vmm-route b5a48ad7, vmm-eco e2a95a25, vmm-closure 8e8f2ab1 and vmm-setup_trim e47572c2. The sign-off figures in runs/signoff.csv were recorded on the release builds (the lane in release 1.1's, the top in the release 1.2 closure clone), and this build's lie within the record check's 2% of them.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647, also at commit 6f5e419 | testbench workload in signoff lane and vmm (whole); `signoff run --only bench` at 6f5e419 |
+| 2048-bit multiplication, cycles at a 52-bit digit | 660 | 647 | testbench workload in signoff lane and vmm (whole) |
 | multiplier digit width | 26 to 52 bits | 52 | lane-synth |
 | lane cells (planned about 18,000, corrected from the first estimate of 26,000) | at most 36,000 | 17,779 | lane-synth |
-| top cells of its own (estimate 16,000) | at most 32,000 | 19,195 after synthesis, 27,520 in the closed layout without fill and decap; 19,138 after synthesis at commit 6f5e419 | vmm-synth, scripts/check_layout; vmm-synth 15bcf8a7 |
+| top cells of its own (estimate 16,000) | at most 32,000 | 19,138 after synthesis, 27,631 in the final layout without fill and decap | vmm-synth 15bcf8a7, scripts/check_layout |
 | lane utilization, aspect | 58%, 1:2 | 56.72% of the core in cells, 57.34% with taps, 45.846 x 91.692 um | scripts/check_layout (layout-lane) |
-| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.74% closed | vmm-floorplan, scripts/check_layout |
+| top utilization (all instances over core) | 52% | 52.01% at sizing, 52.75% final | vmm-floorplan, scripts/check_layout |
 | channels between tiles | at most 12 um | 11.610 um | scripts/check_layout |
-| SLVT share per level | at most 35% | lane 32.6% routed, top 6.9% closed | scripts/check_layout |
+| SLVT share per level | at most 35% | lane 32.6% routed, top 6.8% final | scripts/check_layout |
 | bit slices placed by the script and fixed | every listed register | 681 registers on their columns, all fixed | scripts/check_layout (layout-lane), slices check of make handoff |
-| lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps alone, 209.1 ps at most in flat timing | scripts/sta_checks |
-| block insertion delay to any flop, SS | 595 ps | 594.1 ps, flat | scripts/sta_checks |
-| port registers' clock arrival | 565 to 595 ps at SS, the tiles' window at FF | 550.3 to 587.2 ps, 214 of 1,060 outside at SS; 277.8 to 307.2 ps, 62 outside at FF (open) | scripts/sta_checks |
-| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 0 of 5,210 register pins over at TT, worst 56.96 ps; own check: 104 tree pins over at SS, 53 at TT, 47 at FF, worst 144.6 ps at a delay chain's head (open) | signoff vmm (whole), scripts/sta_checks |
-| scan shift through all nine chains of the top | pass | pass, step of 1,247 s | make vmm-scan-shift in make signoff (release 1.2 build) |
+| lane insertion delay from its clock pin, SS | 350 ps | 217.0 to 238.5 ps alone, 209.5 ps at most in flat timing | scripts/sta_checks |
+| block insertion delay to any flop, SS | 595 ps | 591.5 ps, flat | scripts/sta_checks |
+| port registers' clock arrival | 565 to 595 ps at SS, the tiles' window at FF | 540.3 to 590.9 ps, 297 of 1,060 outside at SS; 278.1 to 312.0 ps, 251 outside at FF (open) | scripts/sta_checks |
+| clock slew at register clock pins, TT; every clock-tree pin at SS, TT and FF | 60 ps | sign-off: 0 of 5,210 register pins over at TT, worst 52.1 ps; own check: 73 tree pins over at SS, 53 at TT, 43 at FF, worst 180.3 ps at clkbuf_2_3__f_u_row_buffers.buffers[2].srams[0].digit_clk/A (open) | signoff vmm (whole), scripts/sta_checks |
+| scan shift through all nine chains of the top | pass | pass, step of 831 s | make vmm-scan-shift in make signoff |
 | lane setup and hold, func and shift, SS and FF, extracted | >= 0 | setup +3.7 ps, hold +8.0 ps | signoff lane (whole) |
 | lane static IR drop | 0.5% | VDD 0.32%, VSS 0.24% | signoff lane (whole) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, also with --release; 28 with --release under the command's version 1.6d, and 28 in make signoff at commit 6f5e419 | signoff lane (whole and --release) |
-| top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +8.9 ps, hold +1.5 ps; flat across the tiles: setup +8.9 ps and hold +2.3 ps at SS func, hold +1.0 ps at FF func and +3.3 ps at FF shift | signoff vmm (whole), scripts/sta_checks |
-| top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 61 violations at SRAM 3's east edge, 0 after the ECO and after each of the closure's two routes; sign-off routing and LVS pass, DRC passes on 173 of 864 windows | vmm-groute, vmm-route, vmm-eco, vmm-closure, signoff vmm (whole) |
-| top slew, capacitance and fanout | within the Liberty and tile limits | 0 pins over at SS, TT and FF; worst at SS lanes[5].u_lane/bcast_limb[36], 74.7 ps against the tile view's 80 ps; capacitance passes | signoff vmm (whole) |
-| top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 0.92%, VSS 1.38% at the SRAM of lane 0 | signoff vmm (whole) |
-| top power at the workload | reported | 114.68 mW | signoff vmm (whole, --record) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff lane (whole) |
+| top setup and hold, func and shift, SS and FF, extracted | >= 0 | sign-off: setup +4.9 ps, hold +2.2 ps; flat across the tiles: setup +5.9 ps and hold +3.3 ps at SS func, hold 0.0 ps at FF func and +4.7 ps at FF shift | signoff vmm (whole), scripts/sta_checks |
+| top routing, DRC, LVS | clean | global route 0 overflow; detailed routing 54 violations, 0 after the ECO and after each of the closure's two routes; sign-off routing, DRC (0 violations) and LVS pass | vmm-groute, vmm-route, vmm-eco, vmm-closure, signoff vmm (whole) |
+| top slew, capacitance and fanout | within the Liberty and tile limits | 0 pins over at SS, TT and FF; worst at SS lanes[5].u_lane/bcast_limb[13], 71.4 ps against the tile view's 80 ps; capacitance passes | signoff vmm (whole) |
+| top static IR drop (bumps on a 50 um grid) | 1.5% | VDD 1.05%, VSS 1.39% at the SRAM of lane 0 | signoff vmm (whole) |
+| top power at the workload | reported | 114.90 mW | signoff vmm (whole) |
 | top equivalence, RTL, crossings, structure, gate-level simulation, bench, coverage, mutants | pass | PASS | signoff vmm (whole) |
-| top at commit 6f5e419, global routing | setup and hold >= 0, 595 ps | setup +10.1 ps, hold -8.4 ps at FF, overflow 0, latest flip-flop 630.2 ps, 79 clock-tree pins over 60 ps (not signed off) | vmm-groute 754115f4 |
-| top at commit 6f5e419, detailed routing, extracted | setup and hold >= 0, 595 ps, clean routing | 13 router violations, setup -44.0 ps, hold -27.5 ps at FF, latest flip-flop 610.4 ps; after the ECO in make (commit 42f703e), 0 router violations, setup +6.4 ps, hold +2.2 ps, latest flip-flop 591.7 ps; after closure and setup trim (commit 9ebe012), sign-off setup +6.1 ps, hold +2.0 ps, routing, DRC and LVS pass, equivalence fails on 5 registers (SIGNOFF FAIL; not signed off) | vmm-route 64bc3fcf, vmm-eco 1e0a6708, vmm-closure f7a4bf27, vmm-setup_trim 0116d607, signoff vmm (whole) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in make signoff of the release 1.2 build and with --release on it; 28 with --record on the same database in the closure clone; 30 with --release under the command's version 1.6d | signoff vmm (whole, --record, --release) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff vmm (whole) |
 
-Figures are copied from the reports of those builds; the sign-off figures are also in runs/signoff.csv. A figure with no run has not been measured.
+Figures are copied from the reports of that build. A figure with no run has not been measured.
 
 ## Layout of the repository
 
