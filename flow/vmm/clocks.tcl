@@ -627,6 +627,37 @@ proc split_slow_leaves {limit {span_limit 1e9}} {
   puts "clock: $split leaf nets split by $added driver copies for a slew over $limit ps or a span over $span_limit um"
 }
 
+# a tree buffer whose loads see a slow edge takes the next larger buffer of its flavour, up to BUFx24; on the
+# routed tops the heads of delay chains read up to 72 ps behind BUFx12 drivers whose own output was already
+# at 56 ps, before the wire
+proc upsize_slow_drivers {limit} {
+  set block [ord::get_db_block]
+  set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size flavour]} continue
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $limit} continue
+    set master [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr resized
+  }
+  puts "clock: $resized tree drivers made larger for a slew over $limit ps at their loads"
+  return $resized
+}
+
 # a tree buffer whose loads lie far from it is moved towards them, to where its input wire and its longest output
 # wire are about as long; the builder left the west end's last buffers 150 um from their loads, next to their
 # driver, and their loads saw a 150 ps edge and came 50 ps late

@@ -134,7 +134,7 @@ proc changed_nets {} {
 
 proc hand_to_router {kind iterations round nets {tries 0}} {
   global out fill_cells
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
@@ -489,7 +489,8 @@ proc repair_round {} {
   remember_footprints
   set_routing_layers -signal M2-M7 -clock M4-M7
   remove_fillers
-  global_route -start_incremental
+  # resistance-aware, as at global route, since the moved clock leaf drivers are routed again
+  global_route -start_incremental -resistance_aware
   repair_clock_leaves
   repair_slews
   unset_case_analysis [get_ports scan_en]

@@ -110,7 +110,7 @@ proc report_line {line} {
 # the database for the next route, and what that route is; the phase then ends with status 4
 proc hand_to_router {kind iterations round nets} {
   global out fill_cells
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
@@ -213,7 +213,8 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 remove_fillers
-global_route -start_incremental
+# every route here is resistance-aware, as at global route, so that a clock net laid again keeps to the upper layers
+global_route -start_incremental -resistance_aware
 
 # the clock stays as routed: balancing it here changed about 300 cells and the reroute stalled at 889 violations
 set clock_rewired_nets {}
@@ -287,7 +288,7 @@ if {$violations != 0 && $kind ne "full" && $tries < 2} {
 # stall at 2,597; a few are left for the sign-off's routing and DRC checks to judge
 if {$violations > 50 && $round == 0 && $kind eq "continue"} {
   remove_fillers
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   clear_signal_wires
   hand_to_router full 10 0 [dict get $routed nets]
 }
@@ -310,7 +311,7 @@ if {$round < 2} {
       dict set before [$inst getName] [footprint $inst]
     }
     remove_fillers
-    global_route -start_incremental
+    global_route -start_incremental -resistance_aware
     unset_case_analysis [get_ports scan_en]
     # sizing only for setup: rebuffering builds its trees from global routes, which after a detailed route stopped
     # with RSZ-0074 (a route to 11 of 12 pins) on the fifth top, and buffer removal crashed the resizer

@@ -122,7 +122,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # 0.10 rather than the platform's 0.25: the wires across the middle of the south strip, where srams 3 and 4
 # leave only M6, overflowed by 4,700 at 0.25 and by 444 at 0.15 after three rounds, and by none at 0.10
 set_global_routing_layer_adjustment M2-M7 0.10
-global_route -congestion_iterations 30 \
+
+# wire capacitance fitted to the extracted routed top (scripts/fit_layer_cap), the platform's resistance kept;
+# the platform's figures are 22% low on M6 and 47% low on M7, where the resistance-aware router puts the tree,
+# and a tree balanced on them came out 33 ps late once extracted
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.157
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.156
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.203
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.208
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.214
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.216
+
+# resistance-aware layer assignment, passed to every route that lays clock wires, since the plain assignment left
+# the gated trees' upper nets and the nets into the delay chains on M2 to M5, where their far pins saw 100 to 145 ps
+global_route -congestion_iterations 30 -resistance_aware \
   -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners global_route $report
@@ -133,18 +146,29 @@ report_sink_groups $groups $internal $report
 # since the leaf nets route on M2 and M3 whatever the clock layers say
 # leaf nets with a slow edge are split first, aiming 15 ps under the typical corner's clock-pin limit of 60 ps
 set sinks [clock_sinks [dict get $internal SS] 150]
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 centre_long_drivers 60
 split_slow_leaves 45
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing
 
+# drivers of slow nets inside the tree grow ahead of the rebalance, which then takes up their change; grown in
+# the rebalance's own rounds, they moved the groups each round and the latest flip-flop stayed at 620.8 ps
+foreach round {1 2} {
+  global_route -start_incremental -resistance_aware
+  set resized [upsize_slow_drivers 45]
+  detailed_placement
+  global_route -end_incremental -resistance_aware
+  estimate_parasitics -global_routing
+  if {!$resized} break
+}
+
 foreach round {1 2 3 4 5 6} {
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   set changed [rebalance_leaf_groups $sinks 575 8]
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   estimate_parasitics -global_routing
   if {!$changed} break
 }
@@ -154,32 +178,40 @@ report_insertion clk $corners $report
 report_sink_groups $groups $internal $report
 
 # chains along the clock tree
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 set chains [reorder_top_chains $out/scan_chains.txt]
 write_top_chains $chains $out/scan_order.txt
 check_top_chains $out/scan_order.txt
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 
-# repair on global-route parasitics, the scan enable free as at the clock tree
-# the clock edits leave the estimator a list of changed nets that only a placement estimate clears (EST-0104)
+# repair, the scan enable free as at the clock tree
+# after resistance-aware routes, the router's incremental routes inside repair stop with GRT-0183 (heap underflow
+# in 3D maze routing), with or without the flag, so repair runs on placement parasitics with the router idle and the
+# whole block is routed afresh after it; the clock edits leave the estimator a list of changed nets that only a
+# placement estimate clears (EST-0104)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-estimate_parasitics -global_routing
 # a slew margin, since detailed routing lays the middle of the south strip 1.3 to 2 times the net's span: the fifth
 # top's routed database had 155 pins over 320 ps at SS, up to 413 ps, on nets that repair had left under the limit
 # on global-route parasitics, and the ECO's 124 slew buffers for them came out as the 90 worst pins at sign-off
 repair_design -slew_margin 25 -cap_margin 10
-global_route -start_incremental
 legalise_round_clock
-global_route -end_incremental
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+legalise_round_clock
+global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $out/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners repair_placement $report
+
+# hold again on the routed estimate, since the placement estimate puts the tree's leaves earlier; a router stop
+# here leaves the first repair's buffers and a fresh route
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]} {
+  puts "groute: hold repair on global-route parasitics stopped: $message"
+}
+legalise_round_clock
+global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $out/route_congestion_repair.rpt
 set_case_analysis 0 [get_ports scan_en]
 report_hold_classes $report
-global_route -start_incremental
-legalise_round_clock
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 check_placement -verbose
 check_top_chains $out/scan_order.txt
 estimate_parasitics -global_routing
