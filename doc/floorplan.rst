@@ -458,7 +458,7 @@ These are at placement parasitics after repair (vmm-cts 0cd2a3b3), where the set
 Routing
 ~~~~~~~
 
-Signals route on M2 to M7 and the clock on M4 to M7. The global router holds to that range only where the upper layers are free: leaf nets, which reach registers, route on M2 and M3 like signals, and the router's layer assignment left many inner nets on M2 to M5 as well, the first levels of the row-buffer and operand-row trees behind their clock gates among them, even with a range of M6 to M7 (runs/vmm_clock_layers.rst). That range, tried through closure, left fewer slow clock pins but failed the flat hold and the insertion delay, and is not in the flow. The router's resistance-aware layer assignment (global_route -resistance_aware) does put those nets on M6 and M7, and left 19 slow clock pins after detailed routing against 111, but the global-route estimate takes the platform's wire capacitance, which is 22% low on M6 and 47% low on M7 against the extracted wires, so a tree balanced on it came out up to 32 ps late (runs/vmm_resistance_aware.rst); neither is in the flow yet. Mending the slow clock nets on the routed top does not serve either: a clock net whose pins change is routed again among the finished signal wires, longer and on lower layers than the route stage laid it, and the tree's latest flip-flop has only about 4 ps under 595 ps for an added stage (runs/vmm_clock_repeaters.rst). The tree's default rules come off before global routing, and every layer takes an adjustment of 0.10 rather than the platform's 0.25, because the wires across the middle of the south strip overflowed by 444 at 0.15 (runs/vmm_routing_congestion.rst). Global routing then has no overflow.
+Signals route on M2 to M7 and the clock on M4 to M7. The global router holds to that range only where the upper layers are free: leaf nets, which reach registers, route on M2 and M3 like signals, and the router's layer assignment left many inner nets on M2 to M5 as well, the first levels of the row-buffer and operand-row trees behind their clock gates among them, even with a range of M6 to M7 (runs/vmm_clock_layers.rst). That range, tried through closure, left fewer slow clock pins but failed the flat hold and the insertion delay, and is not in the flow. The router's resistance-aware layer assignment (global_route -resistance_aware) does put those nets on M6 and M7, and left 19 slow clock pins after detailed routing against 111, but the platform's wire capacitance, which the global-route estimate takes, is 22% low on M6 and 47% low on M7 against the extracted wires, so a tree balanced on it came out up to 32 ps late (runs/vmm_resistance_aware.rst). The stage therefore sets the estimate's capacitance on M2 to M7 to a fit over the extracted top (0.157, 0.156, 0.203, 0.208, 0.214 and 0.216 fF/um, with the platform's resistance, scripts/fit_layer_cap), and every route that lays clock wires is resistance-aware: the first, the tree's moves and splits, the rebalance rounds, the scan reorder, and the ECO's and the closure's incremental routes. A tree buffer whose loads read over 45 ps at SS takes the next larger buffer of its flavour, up to BUFx24, in up to two rounds ahead of the rebalance. The router's incremental route inside repair_design stopped with GRT-0183 (heap underflow) after resistance-aware routes, so repair runs on placement parasitics with the router idle, and the block is routed afresh after it, then hold is repaired once more on the routed estimate and the block routed afresh again. From an empty build/ this left 1 clock pin over 60 ps at global route against 79, and 0 after detailed routing, extracted, with the latest flip-flop at 590.4 ps; the ECO, closure and sign-off have not yet been run on it (runs/vmm_clock_slew_route.rst). Mending the slow clock nets on the routed top does not serve either: a clock net whose pins change is routed again among the finished signal wires, longer and on lower layers than the route stage laid it, and the tree's latest flip-flop has only about 4 ps under 595 ps for an added stage (runs/vmm_clock_repeaters.rst). The tree's default rules come off before global routing, and every layer takes an adjustment of 0.10 rather than the platform's 0.25, because the wires across the middle of the south strip overflowed by 444 at 0.15 (runs/vmm_routing_congestion.rst). Global routing then has no overflow.
 
 With global-route parasitics the flip-flops arrived about 90 ps later than the tree stage had estimated, and up to 100 ps apart, because the estimate took every clock wire as M5 (runs/vmm_clock_rebalance.rst). The clock is therefore balanced again after global routing. Tree buffers far from their loads are moved towards them again on these parasitics, and leaf nets whose farthest sink sees more than 45 ps of slew at SS are split, aiming under the typical corner's clock-pin limit of 60 ps. Then, in up to six rounds with incremental global routing between them, every domain and leaf group gives back the delay cells that make it late and early groups get more, towards 575 ps. The chains are reordered along the tree, and timing is repaired on the same parasitics, with the scan enable free. Since the sixth top, three more steps serve the slew and drop limits: repair here keeps a 25% slew margin, since detailed routing lays the middle of the south strip 1.3 to 2 times a net's span; the tree's cells stay locked while repair's buffers are legalised, so that the balanced tree keeps its places; and a tree buffer in the core's bottom 10 um with three or more others within 3 um goes 60% of the way towards its own loads as the tree is built, since eight such buffers stacked between SRAMs 3 and 4 gave the fifth top's worst ground drop (runs/vmm_sixth_route.rst). On the third top this added 2,102 hold buffers where the second top had 9,320 (runs/vmm_third_route.rst). The third top also put repeaters from repair_clock_nets on clock nets over 80 um at this point. Those BUFx6f cells, on the nets that feed split leaf drivers far from the tree, made their groups later, up to 665 ps, and left 128 clock pins over 60 ps at SS, so the step was taken out again. The stage's report ends with the clock pins over 60 ps and the port registers' arrival against the 565 to 595 ps window at SS, so that both are judged before detailed routing. With the moves and the raised branches, global routing gave setup +8.9 ps, hold -0.6 ps, the latest flip-flop at 593.7 ps, 21 of 1,060 port registers outside the window and 57 clock pins over 60 ps, against 622.0 ps and 148 pins before, with 1,488 hold buffers (runs/vmm_fourth_route.rst).
 

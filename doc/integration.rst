@@ -448,4 +448,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open on the top's final database (vmm-setup_trim e47572c2 at commit bc5b700, runs/vmm_issue_decode.rst): port register arrival (297 of 1,060 outside the window at SS, 251 at FF) the clock-tree slew (73 pins over 60 ps at SS, 53 at TT, 43 at FF), and the hand-off's check of the top's stand-alone SDC for func at SS, which finds other slacks than the project's constraints at 17 issue_op ports, so make handoff stops there. On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. Figures that this document gives as release 1.0's come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top's final database (vmm-setup_trim e47572c2 at commit bc5b700, runs/vmm_issue_decode.rst): port register arrival (297 of 1,060 outside the window at SS, 251 at FF) and the hand-off's check of the top's stand-alone SDC for func at SS, which finds other slacks than the project's constraints at 17 issue_op ports, so make handoff stops there. The clock-tree slew misses the SDC's clock-path limit of 60 ps on that database (73 pins over at SS, 53 at TT and 43 at FF in the project's own check; 66, 41 and 33 in a sign-off run that applies the limit, which the installed command does not), and is listed with its figures under Known issues in the README. On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. Figures that this document gives as release 1.0's come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.

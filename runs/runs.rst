@@ -416,3 +416,13 @@ Each row is one run of the flow, named by its make target and the first eight di
      - sign-off routing, DRC and LVS pass
      - 27,631 cells, 52.75%; 3 cells faster by the trim
      - vmm_issue_decode.rst
+   * - vmm-groute 881228c4 and vmm-route from an empty build/ (resistance-aware clock routes, fitted wire capacitance, drivers grown), stopped at the ECO's start
+     - 2c08fc2
+     - detailed routing
+     - -9.4 ps at global routing, -16.3 ps extracted after detailed routing
+     - -9.4 ps at global routing, -39.9 ps extracted
+     - +2.4 ps at global routing, -12.2 ps extracted (TNS -125.5 ps)
+     - 0
+     - 214 router violations after detailed routing
+     - 2,103 hold buffers; latest flip-flop 591.6 ps at global routing, 590.4 ps extracted; clock pins over 60 ps: 1 at global routing (65.3 ps), 0 extracted at SS, TT and FF (worst 55.8 ps at SS); port registers outside 565 to 595 ps at SS: 3 at global routing, 977 extracted
+     - vmm_clock_slew_route.rst
