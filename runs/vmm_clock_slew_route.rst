@@ -98,6 +98,10 @@ make vmm-route at eight threads went on from E's global route (7,874 s, its firs
       FF flops  5183 sinks: insertion  266.2 to  297.3 ps, skew  31.1 ps
       latest flop at SS 590.4 ps against the limit of 595 ps
 
+.. image:: vmm_clock_slew_route.png
+   :width: 640
+   :alt: E after detailed routing (routed.odb, flow/common/picture.tcl)
+
 On that database and its SPEF (build/vmm/routed.spef, before the ECO), three readings of the clock-network slew:
 
 - the project's flat check (scripts/sta_checks flat, with a netlist written from routed.odb and TOP_SPEF set to routed.spef): 18,228 clock pins, tiles included, 0 over 60 ps at SS, TT and FF in both modes; worst 55.8 ps at SS, 46.9 ps at TT and 43.9 ps at FF, at clkdelay_177/A at SS and TT and clkdelay_75/A at FF;
