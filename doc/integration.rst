@@ -347,7 +347,7 @@ The tile's budgets split each path between the tile and the top (Floorplan and c
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's constraints place each port delay against a register's clock pin, which they pick on the built tree with a procedure of this project's sign-off tool. The chip's flow cannot run that procedure, so flow/handoff/sdc.tcl evaluates the project's constraints on the routed database with its SPEF and writes each delay as a plain number. An input's delay becomes its budget plus the register's arrival and an output's its budget less that arrival, taking the late arrival for a maximum and the early one for a minimum. The arrival differs between corners, so each mode has one file for each corner. The files keep the clocks, uncertainties, case analysis, driving cells, loads, derates and exceptions, and set the clocks propagated.
+The project's constraints place each port delay against a register's clock pin, which they pick on the built tree with a procedure of this project's sign-off tool. The chip's flow cannot run that procedure, so flow/handoff/sdc.tcl evaluates the project's constraints on the final database with its SPEF and writes each delay as a plain number. On the top that is trimmed.odb, which the netlist, GDS and timing views also come from, with closed.spef, since the setup trim changes flavours only. An input's delay becomes its budget plus the register's arrival and an output's its budget less that arrival, taking the late arrival for a maximum and the early one for a minimum. The arrival differs between corners, so each mode has one file for each corner. The files keep the clocks, uncertainties, case analysis, driving cells, loads, derates and exceptions, and set the clocks propagated.
 
 flow/handoff/sdc_check.tcl reads each file in a fresh OpenSTA session with the netlist, the corner's Liberty and the SPEF, refuses any message while reading it, and requires every port's setup and hold slack to agree with the project's constraints within 0.01 ps. make handoff runs it on all twelve files.
 
@@ -448,4 +448,4 @@ make handoff brings the tile and the top up to date through their abstract and n
 Open items
 ----------
 
-signoff/pending lists what is open on the top's final database (vmm-setup_trim e47572c2 at commit bc5b700, runs/vmm_issue_decode.rst): port register arrival (297 of 1,060 outside the window at SS, 251 at FF) and the hand-off's check of the top's stand-alone SDC for func at SS, which finds other slacks than the project's constraints at 17 issue_op ports, so make handoff stops there. The clock-tree slew misses the SDC's clock-path limit of 60 ps on that database (73 pins over at SS, 53 at TT and 43 at FF in the project's own check; 66, 41 and 33 in a sign-off run that applies the limit, which the installed command does not), and is listed with its figures under Known issues in the README. On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. Figures that this document gives as release 1.0's come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.
+signoff/pending lists what is open on the top's final database (vmm-setup_trim e47572c2 at commit bc5b700, runs/vmm_issue_decode.rst): port register arrival (297 of 1,060 outside the window at SS, 251 at FF) and the hand-off's check of the top's stand-alone SDC for func at SS, which found other slacks than the project's constraints at 17 issue_op ports, so make handoff stopped there. At that commit the hand-off's constraint, timing and drop stages read the closure's database, whose cells on those ports' paths the setup trim later made faster, against the trimmed database's netlist. They read the trimmed database now, and make handoff has not yet run on a final top with that change. The clock-tree slew misses the SDC's clock-path limit of 60 ps on that database (73 pins over at SS, 53 at TT and 43 at FF in the project's own check; 66, 41 and 33 in a sign-off run that applies the limit, which the installed command does not), and is listed with its figures under Known issues in the README. On that database both levels give SIGNOFF PASS, flat timing passes at SS and FF in both modes, and the insertion limits pass. Figures that this document gives as release 1.0's come from the fourth top (runs/release_1_0.rst). The design is not signed off while that file has rows. The targets table of the README gives the measured figures and the runs that measured them.

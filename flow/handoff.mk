@@ -33,40 +33,43 @@ CORNERS := SS TT FF
 handoff: lane-abstract lane-netlist vmm-netlist vmm-abstract
 	@$(MAKE) --no-print-directory handoff-views
 
+# the top's setup trim changes flavours only, after the closure's extraction, so its views read the trimmed
+# database, which the netlist and GDS come from, with the closure's parasitics
 handoff-views: tools
 	@$(STAGE) $(HANDOFF_WORK) workload "$(LANE_BUILD)/final.v $(VMM_BUILD)/final.v design.json tb/vmm_tb.sv \
 	  tests/models/icg_model.sv tests/models/fakeram_256x64.sv flow/handoff/workload.sh flow/handoff/toggles.py" \
 	  "$(WORK)/workload/vmm.toggles $(WORK)/workload/vmm_lane.toggles" \
 	  env OUT=$(WORK)/workload LANE_NETLIST=$(LANE_BUILD)/final.v TOP_NETLIST=$(VMM_BUILD)/final.v flow/handoff/workload.sh
 	@for level in lane vmm; do \
-	  if [[ $$level == lane ]]; then build=$(LANE_BUILD) design=vmm_lane final=final; else build=$(VMM_BUILD) design=vmm final=closed; fi; \
+	  if [[ $$level == lane ]]; then build=$(LANE_BUILD) design=vmm_lane db=final spef=final; \
+	  else build=$(VMM_BUILD) design=vmm db=trimmed spef=closed; fi; \
 	  for corner in $(CORNERS); do \
 	    view=$$(sed 's/SS/slow/; s/TT/typical/; s/FF/fast/' <<< $$corner); \
 	    tile=""; [[ $$level == vmm ]] && tile=$(LANE_BUILD)/vmm_lane_$$view.lib; \
 	    for mode in func shift; do \
 	      name=$${design}_$${mode}_$$corner; \
-	      inputs="$$build/$$final.odb $$build/$$final.spef $$tile $(COMMON) flow/$$level/setup.tcl constraints/$${level}_*.sdc \
+	      inputs="$$build/$$db.odb $$build/$$spef.spef $$tile $(COMMON) flow/$$level/setup.tcl constraints/$${level}_*.sdc \
 	        flow/handoff/read_final.tcl"; \
 	      $(STAGE) $(HANDOFF_WORK) sdc_$$name "$$inputs flow/handoff/sdc.tcl" "$(WORK)/sdc/$$name.sdc $(WORK)/sdc/$$name.slacks" \
-	        env LEVEL=$$level MODE=$$mode CORNER=$$corner DB=$$build/$$final.odb SPEF=$$build/$$final.spef TILE_LIB=$$tile \
+	        env LEVEL=$$level MODE=$$mode CORNER=$$corner DB=$$build/$$db.odb SPEF=$$build/$$spef.spef TILE_LIB=$$tile \
 	        SDC_OUT=$(WORK)/sdc/$$name.sdc SLACKS=$(WORK)/sdc/$$name.slacks $(OPENROAD) flow/handoff/sdc.tcl; \
 	      $(STAGE) $(HANDOFF_WORK) sdc_check_$$name "$(WORK)/sdc/$$name.sdc $(WORK)/sdc/$$name.slacks $$build/final.v \
-	        $$build/$$final.spef $$tile flow/common/platform.tcl flow/$$level/setup.tcl flow/handoff/sdc_check.tcl" "" \
-	        env LEVEL=$$level CORNER=$$corner NETLIST=$$build/final.v SPEF=$$build/$$final.spef TILE_LIB=$$tile \
+	        $$build/$$spef.spef $$tile flow/common/platform.tcl flow/$$level/setup.tcl flow/handoff/sdc_check.tcl" "" \
+	        env LEVEL=$$level CORNER=$$corner NETLIST=$$build/final.v SPEF=$$build/$$spef.spef TILE_LIB=$$tile \
 	        SDC=$(WORK)/sdc/$$name.sdc SLACKS=$(WORK)/sdc/$$name.slacks sta -no_init -exit flow/handoff/sdc_check.tcl; \
 	      grep -h "^sdc check:" $(WORK)/sdc_check_$$name.log; \
 	      [[ $$corner == TT ]] && continue; \
 	      $(STAGE) $(HANDOFF_WORK) timing_$$name "$$inputs flow/handoff/timing.tcl" $(WORK)/timing/$$name.rpt \
-	        env LEVEL=$$level MODE=$$mode CORNER=$$corner DB=$$build/$$final.odb SPEF=$$build/$$final.spef TILE_LIB=$$tile \
+	        env LEVEL=$$level MODE=$$mode CORNER=$$corner DB=$$build/$$db.odb SPEF=$$build/$$spef.spef TILE_LIB=$$tile \
 	        REPORT=$(WORK)/timing/$$name.rpt $(OPENROAD) flow/handoff/timing.tcl; \
 	    done; \
 	    [[ $$corner == TT ]] && continue; \
 	    sources=""; tile_power=""; \
 	    if [[ $$level == vmm ]]; then sources=signoff/vmm_power.toml; tile_power=$(WORK)/ir/vmm_lane_$$corner.power; fi; \
-	    $(STAGE) $(HANDOFF_WORK) ir_$${design}_$$corner "$$build/$$final.odb $$build/$$final.spef $$tile $$sources $$tile_power \
+	    $(STAGE) $(HANDOFF_WORK) ir_$${design}_$$corner "$$build/$$db.odb $$build/$$spef.spef $$tile $$sources $$tile_power \
 	      $(WORK)/workload/$$design.toggles $(COMMON) flow/$$level/setup.tcl constraints/$${level}_*.sdc flow/handoff/read_final.tcl \
 	      signoff/$$level.limits.toml flow/handoff/ir.tcl" "$(WORK)/ir/$${design}_$$corner.rpt $(WORK)/ir/$${design}_$$corner.power" \
-	      env LEVEL=$$level CORNER=$$corner DB=$$build/$$final.odb SPEF=$$build/$$final.spef TILE_LIB=$$tile SOURCES=$$sources \
+	      env LEVEL=$$level CORNER=$$corner DB=$$build/$$db.odb SPEF=$$build/$$spef.spef TILE_LIB=$$tile SOURCES=$$sources \
 	      TILE_POWER=$$( [[ -n $$tile_power ]] && cat $$tile_power || true ) ACTIVITY=$(WORK)/workload/$$design.toggles \
 	      WORK=$(WORK)/ir/$${design}_$$corner REPORT=$(WORK)/ir/$${design}_$$corner.rpt \
 	      POWER=$(WORK)/ir/$${design}_$$corner.power $(OPENROAD) flow/handoff/ir.tcl; \

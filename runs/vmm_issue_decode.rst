@@ -231,3 +231,17 @@ The hand-off stopped at its own check of the top's stand-alone SDC for func at S
     Error: sdc_check.tcl, 97 sdc check: build/handoff_work/sdc/vmm_func_SS.sdc gives other slacks than the project's constraints at 17 ports
 
 The stand-alone SDC gives the issue port delays as fixed numbers (1,177.6237 ps late, from the reference register's arrival), and the slacks against them differ from the project's constraints, whose delays count from that register's clock pin, by 0.17 ps at 16 issue_op ports and by 4.1 ps of setup at issue_op[6]. The same check passed in the run above, on the same wires before the trim's 3 cells changed. The cause was not looked into further in this session, so the hand-off views at this commit were not all built, and the miss stands in signoff/pending.
+
+Cause of the hand-off's SDC miss
+--------------------------------
+
+The hand-off's constraint, timing and drop stages (flow/handoff.mk) read the top's closed.odb with closed.spef, while its netlist (vmm-netlist), GDS, Liberty views and sign-off come from trimmed.odb. So the slacks that sdc_check.tcl compares against were timed on the cells from before the setup trim, and the check timed the trimmed netlist. The trim's 3 faster cells lie on the path from issue_op into issue_ready's register, which explains the 4.1 ps at issue_op[6], and the sub-picosecond differences at the other issue_op ports, whose paths share the changed cells' nets. Before the trim, at aff4898, the two databases held the same cells, and the check passed.
+
+The mechanism was reproduced on the lane at lane-route 3d380505: slacks written by flow/handoff/sdc.tcl from final.odb, checked against the netlist of a copy of final.odb in which 3 cells on the worst input path took a faster flavour (_34255_ to L, place595 and place598 to SL), a scratch script outside the repository::
+
+    sdc check: bcast_op[0] setup 59.681 against 60.021
+    sdc check: bcast_word[0] setup 45.071 against 8.906
+    sdc check: mem_rdata[48] setup 486.588 against 486.534
+    Error: sdc_check.tcl, 97 sdc check: .../lane_func_SS.sdc gives other slacks than the project's constraints at 7 ports
+
+Against the netlist of final.odb itself the same files agreed within 0.001 ps at all 386 ports. The top's hand-off stages now read trimmed.odb with closed.spef. make handoff has not yet been run on a final top since.
