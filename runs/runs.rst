@@ -416,8 +416,8 @@ Each row is one run of the flow, named by its make target and the first eight di
      - sign-off routing, DRC and LVS pass
      - 27,631 cells, 52.75%; 3 cells faster by the trim
      - vmm_issue_decode.rst
-   * - vmm-groute 881228c4 and vmm-route from an empty build/ (resistance-aware clock routes, fitted wire capacitance, drivers grown), stopped at the ECO's start
-     - 2c08fc2
+   * - vmm-groute 881228c4 and vmm-route from an empty build/ (resistance-aware clock routes, fitted wire capacitance, drivers grown), stopped at the ECO's start; its global-route script was not the committed one
+     - 2c08fc2, with an uncommitted global-route script
      - detailed routing
      - -9.4 ps at global routing, -16.3 ps extracted after detailed routing
      - -9.4 ps at global routing, -39.9 ps extracted
@@ -425,4 +425,14 @@ Each row is one run of the flow, named by its make target and the first eight di
      - 0
      - 214 router violations after detailed routing
      - 2,103 hold buffers; latest flip-flop 591.6 ps at global routing, 590.4 ps extracted; clock pins over 60 ps: 1 at global routing (65.3 ps), 0 extracted at SS, TT and FF (worst 55.8 ps at SS); port registers outside 565 to 595 ps at SS: 3 at global routing, 977 extracted
+     - vmm_clock_slew_route.rst
+   * - vmm-groute cb0a4e58 and vmm-route from an empty build/, the committed global-route stage; ECO begun
+     - 52f11ca
+     - detailed routing
+     - -11.7 ps at global routing, -64.6 ps extracted after detailed routing
+     - -20.0 ps at global routing, -116.3 ps extracted
+     - +2.4 ps at global routing, -1.7 ps extracted (TNS -2.9 ps)
+     - 0
+     - 519 router violations after detailed routing
+     - 2,137 hold buffers; latest flip-flop 589.7 ps at global routing, 584.2 ps extracted; clock pins over 60 ps at SS: 1 at global routing (65.3 ps), 0 extracted in the top alone (worst 57.3 ps); port registers outside 565 to 595 ps at SS: 91 at global routing, 988 extracted, 68 after the ECO's clock trim (79 outside its FF bounds)
      - vmm_clock_slew_route.rst

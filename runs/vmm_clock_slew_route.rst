@@ -32,7 +32,7 @@ Runs A to E start from one vmm-cts database (2ca27002, built from commit a69d303
      - B: plain layer assignment, fitted capacitance, drivers grown (6 threads)
      - C: as A, drivers grown in the rebalance's rounds (8 threads)
      - D: as A, drivers grown ahead of the rebalance, repair on placement parasitics (vmm-groute cb0a4e58, 8 threads)
-     - E: commit 2c08fc2 from an empty build/ (vmm-groute 881228c4, 8 threads)
+     - E: from an empty build/ in the checkout of commit 2c08fc2, with a global-route script that was not committed (vmm-groute 881228c4, 8 threads)
    * - drivers grown, leaf nets split
      - none, not read
      - none, 8
@@ -85,7 +85,7 @@ Runs A to E start from one vmm-cts database (2ca27002, built from commit a69d303
 
 Without the resistance-aware assignment (B), grown drivers and split leaves leave 52 slow pins, nearly all heads of delay chains, and the rebalance cannot bring the late groups back under 595 ps. Grown inside the rebalance's rounds (C), each round's new sizes moved the groups again. Grown once ahead of it (D), the rebalance settled within six rounds as in A. The repair on placement parasitics puts many more hold buffers between the tiles and the top (761 against 270 to 297 in the earlier runs), since that estimate clocks the top's leaves earlier than the routed one, and leaves setup at -11.7 ps for the ECO to repair on the extracted wires.
 
-E is the committed stage run by make from an empty build/; its stamp differs from D's (cb0a4e58 against 881228c4), so D ran an earlier state of the scripts, and which difference moved the port registers from 91 outside the window to 3 was not traced.
+A rebuild from an empty build/ at eight threads of commit 52f11ca, whose global-route inputs are those of 2c08fc2, gave D's stamp (cb0a4e58) and D's figures exactly: 91 port registers outside the window at SS (553.8 to 586.8 ps), 281.0 to 301.8 ps at FF, 1 clock pin over at 65.3 ps (clkdelay_119/A), 2,137 hold buffers. So D is the committed stage. Of that stage's inputs only flow/vmm/groute.tcl and flow/vmm/holds.tcl are not also inputs of the tree stage, whose stamp E shared, so E ran another version of one of them; it was not kept, and which change moved the port registers from 91 outside the window to 3 is not known. E differed from the first step on: 9 leaf nets split against D's 8, and 27 drivers grown against 29.
 
 Detailed routing of E
 ---------------------
@@ -115,7 +115,55 @@ The figures of the sign-off run on a69d303
 
 The same comparison could not be made on the layout that the sign-off run above judged. A stage-by-stage rebuild of commit a69d303 at eight threads in a second checkout reproduced the bc5b700 build's global route exactly (79 pins over, 154.1 ps, latest flip-flop 630.2 ps, hold -8.4 ps, 1,637 hold buffers), but its detailed route, run beside E's, was ended by the kernel's out-of-memory killer after 65 minutes (each top route took about 26 GB of the machine's 47 GB). In that global route, clkbuf_0_clk_regs (BUFx12 at 171.1, 37.1 um) drives clknet_0_clk_regs to clkbuf_1_1_0_clk_regs/A 34.5 um east and clkbuf_1_0_0_clk_regs/A 34.8 um away, so the 235 ps that the sign-off run read at clkbuf_1_1_0_clk_regs/A at all three corners points at a long wire on that net in the final layout, which was not read here. The top's placement came out the same, instance for instance, at four and at eight threads. Why the project's check read other pins and figures on a69d303 (73, 53 and 43 over, worst 180.3 ps at a leaf) than that run is not found.
 
+The committed flow from an empty build/
+---------------------------------------
+
+make -j2 vmm-cts and then make vmm-route, at eight threads, from an empty build/ at commit 52f11ca: lane-route 3d380505, vmm-cts 2ca27002 and vmm-groute cb0a4e58, so the global route is D's. Detailed routing (about 2 h 40 min) and its extraction, from build/vmm/route_timing.txt::
+
+    route: 519 violations
+    route          setup SS    -64.6 ps  tns     -116.3 ps  hold FF     -1.7 ps  tns       -2.9 ps
+      SS flops  5183 sinks: insertion  514.9 to  583.6 ps, skew  68.7 ps
+      FF flops  5183 sinks: insertion  263.4 to  296.8 ps, skew  33.4 ps
+      latest flop at SS 584.2 ps against the limit of 595 ps
+
+The router's markers were 222 end-of-line keep-outs, 121 shorts, 56 end-of-line spacings, 52 metal spacings, 38 rechecks, 26 cut spacings and 4 cut shorts.
+
+A scratch session read every pin of the clock nets twice at SS and FF, tiles by their Liberty views: on groute.odb with the stage's global route laid again and its estimate, and on routed.odb with routed.spef. Figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - global route (estimate)
+     - detailed route (extracted)
+   * - clock-net input pins over 60 ps at SS, of 7,505
+     - 1 (65.3 ps at clkdelay_119/A)
+     - 0 (worst 57.3 ps at clkdelay_228/A)
+   * - port registers at SS, outside 565 to 595 ps
+     - 553.0 to 588.1 ps, 90 outside
+     - 514.9 to 571.1 ps, 988 outside
+   * - port registers at FF
+     - 281.1 to 301.8 ps
+     - 263.4 to 296.0 ps
+   * - change of clock arrival at SS, mean (range)
+     - 
+     - all 5,210 flip-flops -14.4 ps (-44.7 to -1.4), port registers -28.1 ps (-44.7 to -9.7)
+
+No single net explains the change: per stage the wire delay falls by 0.13 ps and the cell delay by 0.75 ps on average, the largest being 4.5 ps on a leaf wire and 5.5 ps at the write-back row's branch buffers, and the port registers, which sit behind the longest delay chains, gather the most. scripts/fit_layer_cap on a DEF written from routed.odb and routed.spef gives the cause: on the 762 clock nets the extracted capacitance is 0.879 of the estimate's (0.122 fF/um on M2 against 0.157), while on the 12,716 signal nets it is 0.995::
+
+    signal: 12716 nets, fF/um M2 0.170 M3 0.168 M4 0.208 M5 0.163 M6 0.194 M7 0.233; extracted/estimated 0.995
+    clock: 762 nets, fF/um M2 0.122 M3 0.166 M4 0.193 M5 0.197 M6 0.205 M7 0.159; extracted/estimated 0.879
+
+So the global-route stage balances the tree on a clock capacitance about 12% high, and the top's leaves come out early once extracted. set_layer_rc sets one capacitance a layer for signal and clock wires alike, so a fit to the signal nets alone does not mend it. Not yet tried.
+
+The ECO began on this database. Its clock trim by flavour (56 buffers in 137 rounds) and hold by flavour, from build/vmm/eco_timing.txt::
+
+    trim: 56 clock buffers changed flavour in 137 rounds; violation 20938 ps before, 1433 ps after; port registers outside 566.0 to 594.0 ps at SS 68, outside 262.5 to 290.5 ps at FF 79; other flip-flops over 592.0 ps 0
+    trimmed        setup SS    -54.3 ps  tns      -60.3 ps  hold FF     -7.1 ps  tns      -45.4 ps
+
+Its repair then laid 378 nets again, and its first route stopped on two flip-flops without an access point, whose nets it laid again. The rest of the ECO, the closure, the setup trim, the sign-off and the own checks had not finished when this record was written.
+
 Not yet run
 -----------
 
-The ECO, the closure, the setup trim, the sign-off and the own checks have not been run on this flow, so the bc5b700 figures in the README stay the measured ones, and the sign-off items of that layout stay open (README, Known issues).
+No ECO, closure, setup trim, sign-off or own check of this flow has finished, so the bc5b700 figures in the README stay the measured ones, and the sign-off items of that layout stay open (README, Known issues).

@@ -8,7 +8,7 @@ The planned size is corrected from the first estimate: each lane synthesizes to 
 
 Release 1.2 is commit b708e09. `make signoff THREADS=8` rebuilt both levels to GDS and the hand-off views from a clean clone of that commit with build/ empty (runs/release_1_2.rst), and every database came out byte for byte as the closed top's. The closed top is the sixth routed top (a slew margin at global-route repair, the clock tree locked during that repair, crowded tree buffers moved off the core's bottom rows, and a post-route ECO whose every detailed route runs in a process of its own, runs/vmm_sixth_route.rst) with a closure stage on the extracted wires after the ECO (flow/vmm/closure.tcl, runs/vmm_closure.rst): larger drivers or a buffer half way to slow loads for the pins over their slew limit, a clock leaf driver moved beside its sinks, and a hold buffer ahead of lane 7's scan input. Release 1.1 (commit 068b027, runs/release_1_1.rst) built the sixth top without the closure stage, and release 1.0 (commit 1bc68cb, runs/release_1_0.rst) the fourth top.
 
-The design is not signed off. Both levels give SIGNOFF PASS in make signoff at commit bc5b700: the lane with 28 checks and the top with 30 (runs/vmm_issue_decode.rst). The sign-off command installed here does not apply the SDC's clock-path slew limit (set_max_transition -clock_path 60 in constraints/vmm_common.sdc), and a sign-off run that applies it failed the top's electrical check on a clean rebuild of commit a69d303, whose scripts are those of that build: those items are under Known issues below. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains and the four-state reset check pass. The hand-off stopped at its check of the top's stand-alone SDC for func at SS, which gives other port slacks than the project's constraints at 17 issue_op ports (by 0.17 ps, and by 4.1 ps at issue_op[6], 6.085 ps against 1.953 ps); the hand-off's constraint, timing and drop stages read the closure's database there, against the netlist of the setup trim's database, whose 3 faster cells lie on those ports' paths. They read the trimmed database now, and make handoff has not yet run on a final top with that change. Two own checks fail as well, so make signoff fails its own-check steps: 297 of 1,060 port registers lie outside their window at SS and 251 at FF (in signoff/pending), and 73 clock-tree pins are over 60 ps at SS, 53 at TT and 43 at FF (under Known issues). The release 1.2 build had 214 and 62 outside and 104, 53 and 47 pins over. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins were mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted (runs/vmm_resistance_aware.rst). A seventh mended every slow clock-network pin on the routed top at the closure stage by repeaters: 26 and 35 pins stayed over at SS, and the latest flip-flop rose to 653.4 and 683.7 ps (runs/vmm_clock_repeaters.rst); it is not in the flow. The eighth is in the top's global-route stage since commit 2c08fc2: every route that lays clock wires is resistance-aware, the estimate's wire capacitance is fitted to the extracted top, slow tree drivers take larger buffers ahead of the rebalance, and repair runs on placement parasitics with fresh routes after it. From an empty build/ it left 1 clock pin over 60 ps at global route (65.3 ps) against 79, and after detailed routing, extracted, 0 over at SS, TT and FF (worst 55.8 ps at SS) with the latest flip-flop at 590.4 ps; but detailed routing left 214 router violations, setup -16.3 ps and hold -12.2 ps, and 977 port registers outside their window at SS, and its ECO, closure and sign-off have not been run (runs/vmm_clock_slew_route.rst). The figures below are therefore still the bc5b700 build's.
+The design is not signed off. Both levels give SIGNOFF PASS in make signoff at commit bc5b700: the lane with 28 checks and the top with 30 (runs/vmm_issue_decode.rst). The sign-off command installed here does not apply the SDC's clock-path slew limit (set_max_transition -clock_path 60 in constraints/vmm_common.sdc), and a sign-off run that applies it failed the top's electrical check on a clean rebuild of commit a69d303, whose scripts are those of that build: those items are under Known issues below. Of the project's own checks, the layout targets, flat timing at SS and FF in both modes, the 595 ps and 350 ps insertion limits, the scan shift through all nine chains and the four-state reset check pass. The hand-off stopped at its check of the top's stand-alone SDC for func at SS, which gives other port slacks than the project's constraints at 17 issue_op ports (by 0.17 ps, and by 4.1 ps at issue_op[6], 6.085 ps against 1.953 ps); the hand-off's constraint, timing and drop stages read the closure's database there, against the netlist of the setup trim's database, whose 3 faster cells lie on those ports' paths. They read the trimmed database now, and make handoff has not yet run on a final top with that change. Two own checks fail as well, so make signoff fails its own-check steps: 297 of 1,060 port registers lie outside their window at SS and 251 at FF (in signoff/pending), and 73 clock-tree pins are over 60 ps at SS, 53 at TT and 43 at FF (under Known issues). The release 1.2 build had 214 and 62 outside and 104, 53 and 47 pins over. The port window's two corners do not agree under one tree: a register whose clock scales between the corners like the tiles' flip-flops meets both only between 565 and 568 ps at SS (design review, row 15). The slow clock pins were mostly the heads of delay chains and the first level under the row-buffer gates (runs/vmm_tree_split.rst). A fifth attempt routed the tree's upper nets on M6 and M7: its closed top had 83 tree pins over 60 ps at SS against 104, but failed the flat hold and the 595 ps limit, and is not kept (runs/vmm_clock_layers.rst). A sixth, the global router's resistance-aware layer assignment, left 19 pins over after detailed routing against 111, but the global-route estimate underrates the capacitance of M6 and M7, so the tree came out late once extracted (runs/vmm_resistance_aware.rst). A seventh mended every slow clock-network pin on the routed top at the closure stage by repeaters: 26 and 35 pins stayed over at SS, and the latest flip-flop rose to 653.4 and 683.7 ps (runs/vmm_clock_repeaters.rst); it is not in the flow. The eighth is in the top's global-route stage since commit 2c08fc2: every route that lays clock wires is resistance-aware, the estimate's wire capacitance is fitted to an extracted top, slow tree drivers take larger buffers ahead of the rebalance, and repair runs on placement parasitics with fresh routes after it. Rebuilt from an empty build/ at commit 52f11ca, it left 1 clock pin over 60 ps at global route (65.3 ps) against 79, and after detailed routing 0 over at SS in a session on the top alone (worst 57.3 ps); but detailed routing left 519 router violations and setup at -64.6 ps, and put the top's registers 14 ps and the port registers 28 ps earlier on average than the global-route estimate, so 988 of 1,060 port registers lie outside the window at SS. On the clock nets the extracted capacitance is 0.879 of that estimate's. The ECO's clock trim on that database brought the port registers to 68 outside at SS and 79 at FF (its own bounds); the ECO, closure and sign-off of this layout had not finished when these figures were written (runs/vmm_clock_slew_route.rst). The figures below are therefore still the bc5b700 build's.
 
 Since release 1.2 the sequencer keeps issue_ready high after an op that does nothing, so that a NOP, an illegal op or a pass after the last takes one cycle, as the specification (Passes) requires, and the testbench's illegal-op run checks the take edges. The RTL is frozen at commit 6f5e419 (doc/spec.rst, RTL freeze). The decision lies between issue_op and issue_ready's port register, so it sits in a module that synthesis maps for delay on its own. The lane is unchanged byte for byte. The top was laid out again with the change from synthesis, so no ECO script or metal patch was written for it. Four changes to the top's flow came with that layout: the ECO's and the closure's routes fence a router marker between a net and a macro, the closure repairs setup by sizing, a last stage mends setup by threshold-voltage flavour on the wires as sign-off reads them, and the scan reorder at global routing leaves a repeater that also carries functional loads on its flip-flop.
 
@@ -57,7 +57,7 @@ A sign-off run whose electrical check also applies the SDC's clock-path limit (6
 | vmm:electrical:slew/shift/SS | 60 ps | 66 pins over; worst clkbuf_1_1_0_clk_regs/A 235.1 ps, clkdelay_168/A 103.2 ps |
 | vmm:electrical: 2 more items fail | 60 ps | not named in that run's report |
 
-The project's own check of the same limit (scripts/clock_slew.tcl in scripts/sta_checks, flat, on the bc5b700 build of that layout) fails too, with other pins and figures: 73 pins over at SS, 53 at TT and 43 at FF, worst 180.3 ps at clkbuf_2_3__f_u_row_buffers.buffers[2].srams[0].digit_clk/A (runs/vmm_issue_decode.rst). Why the two read other pins is not found. On the routed top of the current flow (commit 2c08fc2, before its ECO) the own check, a session on the top alone and the sign-off's own extraction and timer agree, with 0 pins over and the worst at 55.8 ps at SS; that layout is not finished, so these items stay open until a routed, closed and signed-off top of the current flow shows them met (runs/vmm_clock_slew_route.rst).
+The project's own check of the same limit (scripts/clock_slew.tcl in scripts/sta_checks, flat, on the bc5b700 build of that layout) fails too, with other pins and figures: 73 pins over at SS, 53 at TT and 43 at FF, worst 180.3 ps at clkbuf_2_3__f_u_row_buffers.buffers[2].srams[0].digit_clk/A (runs/vmm_issue_decode.rst). Why the two read other pins is not found. On the current flow's routed top, rebuilt at commit 52f11ca and read before its ECO in a session on the top alone with the tiles as Liberty views, 0 clock pins are over at SS, worst 57.3 ps at clkdelay_228/A; that layout is not finished, so these items stay open until a routed, closed and signed-off top of the current flow shows them met (runs/vmm_clock_slew_route.rst).
 
 ## Layout of the repository
 
