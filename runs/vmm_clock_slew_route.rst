@@ -163,6 +163,18 @@ The ECO began on this database. Its clock trim by flavour (56 buffers in 137 rou
 
 Its repair then laid 378 nets again, and its first route stopped on two flip-flops without an access point, whose nets it laid again. The rest of the ECO, the closure, the setup trim, the sign-off and the own checks had not finished when this record was written.
 
+Balance on the clock nets' fitted capacitance
+---------------------------------------------
+
+A scratch copy of the global-route stage, outside the repository, from the same vmm-cts database at six threads, switched the estimate to the clock nets' fit above (M2 to M7: 0.122, 0.166, 0.193, 0.197, 0.205 and 0.159 fF/um) for the tree's second pass and the rebalance, and back to the stage's values for the scan reorder and repair. After the rebalance, on the clock nets' fit::
+
+    clock_tree     setup SS     -9.6 ps  tns       -9.6 ps  hold FF    -46.0 ps  tns   -40042.5 ps
+      SS flops  5183 sinks: insertion  562.9 to  588.5 ps, skew  25.6 ps
+      latest flop at SS 588.5 ps against the limit of 595 ps
+      port registers 1060, at SS 564.4 to 585.3 ps with 8 outside 565 to 595 ps, at FF 282.4 to 300.5 ps
+
+So the rebalance settles on that estimate as it did on the stage's. Whether detailed routing then keeps the port registers in the window was not run, and the change is not in the flow.
+
 Not yet run
 -----------
 
